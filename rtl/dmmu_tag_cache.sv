@@ -144,6 +144,7 @@ module dmmu_tag_cache
   logic [3:0]                   fwd_tags;
   logic [3:0]                   fwd_known;
   logic                         buf_capture;
+  logic                         buf_abandon;
   logic                         buf_merging;
   logic [TAG_LINE_W-1:0]        a_tl;
   logic                         a_commit;
@@ -401,6 +402,7 @@ module dmmu_tag_cache
     .query_tags      (fwd_tags),
     .query_known     (fwd_known),
     .capture         (buf_capture),
+    .abandon         (buf_abandon),
     .merging         (buf_merging),
     .a_tl            (a_tl),
     .a_commit        (a_commit),
@@ -467,6 +469,7 @@ module dmmu_tag_cache
     .buf_merge_valid       (buf_merge_valid),
     .buf_merge_tl          (buf_merge_tl),
     .buf_capture           (buf_capture),
+    .buf_abandon           (buf_abandon),
     .buf_merging           (buf_merging),
     .a_tl                  (a_tl),
     .a_commit              (a_commit),

@@ -74,6 +74,7 @@ module dmmu_tc_engine
   input  logic                       buf_merge_valid,
   input  logic [TAG_LINE_W-1:0]      buf_merge_tl,
   output logic                       buf_capture,
+  output logic                       buf_abandon,
   output logic                       buf_merging,
   output logic [TAG_LINE_W-1:0]      a_tl,
   output logic                       a_commit,
@@ -642,6 +643,9 @@ module dmmu_tc_engine
       endcase
     end
   end
+
+  // An abandon names the pinned line's entries to merge next
+  assign buf_abandon = abandon;
 
   // The tracker's READ_OWN waits while an operation that may queue a
   // request is in its merge cycle, so that it does not depend on the push.

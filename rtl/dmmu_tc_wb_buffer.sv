@@ -54,6 +54,7 @@ module dmmu_tc_wb_buffer
 
   // Absorb port; a capture takes the entry matches for the next cycle
   input  logic                  capture,
+  input  logic                  abandon,
   input  logic                  merging,
   input  logic [TAG_LINE_W-1:0] a_tl,
   input  logic                  a_commit,
@@ -228,13 +229,18 @@ module dmmu_tc_wb_buffer
   logic [63:0]        a_entry_tags;
   logic [63:0]        a_entry_known;
 
+  // An abandoned operation leaves the entries of the line that pinned it,
+  // so that they merge next.
+  logic [ENTRIES-1:0] a_source;
+
   assign absorbed = a_commit ? a_match : '0;
+  assign a_source = capture ? a_compare : (abandon ? pin_match : a_match);
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       a_match <= '0;
     end else begin
-      a_match <= ((capture ? a_compare : a_match) & ~absorbed) | (input_a ? allocated : '0);
+      a_match <= (a_source & ~absorbed) | (input_a ? allocated : '0);
     end
   end
 
@@ -377,8 +383,9 @@ module dmmu_tc_wb_buffer
   // Merge selection and occupancy
   // --------------------------------------------------------------------------
   // The entries of the last operation's tag line go first. After a probe
-  // abandoned on a held write-back they name the probed line, which a
-  // stream of newer write-backs in lower entries would otherwise hold off.
+  // or refill abandoned on a held write-back they name the pinned line (the
+  // probed line, or the refill's victim), which a stream of newer
+  // write-backs in lower entries would otherwise hold off.
   logic [ENTRIES-1:0] merge_candidates;
   logic [ENTRIES-1:0] merge_first;
 

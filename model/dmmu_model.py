@@ -445,6 +445,27 @@ def tag_line_default(index):
     return mix64(index ^ 0x5DEECE66D)
 
 
+def bitmap_default_byte(address):
+    """Bitmap byte outside the loaded bitmap: a fixed hash of its 8-byte word address."""
+    return (mix64((address >> 3) ^ 0xB17A5) >> (8 * (address & 7))) & 0xFF
+
+
+class BitmapMemory(Memory):
+    """Memory whose bytes outside [loaded_start, loaded_end) that no test case sets read as the default bitmap."""
+
+    def __init__(self, loaded_start, loaded_end):
+        super().__init__()
+        self.loaded_start = loaded_start
+        self.loaded_end = loaded_end
+
+    def read_byte(self, address):
+        if address in self.bytes:
+            return self.bytes[address]
+        if self.loaded_start <= address < self.loaded_end:
+            return 0
+        return bitmap_default_byte(address)
+
+
 def tag_line_index(physical_address):
     return (physical_address >> 10) & ((1 << 38) - 1)
 

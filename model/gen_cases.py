@@ -3,6 +3,7 @@
 # gen_cases.py  Test-vector generator for the top-level testbench
 # ============================================================================
 
+import argparse
 import os
 import random
 import sys
@@ -22,6 +23,8 @@ BITMAP_BASE = 0x0000_7000_0000
 REGION_BASE = 0x0000_5A50_0000
 REGION_SIZE = 20
 REGION_SIZE_SMALL = 16
+REGION_BASE_WIDE = 0x0000_0004_0000_0000
+REGION_SIZE_WIDE = 32
 SWEEP_START = 0x0000_4000_0000
 SWEEP_END = SWEEP_START + 0x4000
 PT_ROOT = 0x0_0001_2345
@@ -46,9 +49,11 @@ CONFIG_NAMES = [
     "pages", "ops_workload", "ops_workload_warm", "ops_translate", "ops_bounds", "ops_flush",
     "ops_directed", "caps_workload", "caps_workload_warm", "caps_revoke", "caps_directed",
     "flips", "bitmap_beats", "sweep_beats", "flush_va_vpn", "stuck_bitmap_line",
+    "region_base_wide", "region_size_wide", "caps_revoke_wide",
 ]
 
 PHASE_BIST_FLIP = 8
+PHASE_WIDE = 3
 
 
 def hex_digits(value, bits):
@@ -217,6 +222,45 @@ def random_cap(rng):
     return rng.getrandbits(129)
 
 
+def wide_region_caps(rng, path, memory):
+    """Tagged capabilities of every exponent for the 4 GB region at REGION_BASE_WIDE.
+
+    The base lies in the region wherever the exponent allows it. The cursor's
+    bits e+13..e+11 sit at the representable limit, next to it, or anywhere,
+    so that both corrections and the limit compare are taken at every
+    exponent. The first six bases of an exponent have their bitmap bit set
+    where the region holds them, so that a base decoded one unit away
+    changes the result. Exponents above 50 read as 50.
+    """
+    caps = []
+    for exponent_field in list(range(0, 51)) + [51, 58, 63]:
+        exponent = min(exponent_field, 50)
+        for choice in range(8):
+            for _ in range(16):
+                offset = rng.randrange(0, 1 << REGION_SIZE_WIDE) & ~((1 << exponent) - 1) & m.MASK64
+                granule = m.bitmap_granule(REGION_BASE_WIDE + offset, REGION_BASE_WIDE, REGION_SIZE_WIDE)
+                if choice >= 6 or m.bitmap_bit(memory, BITMAP_BASE, granule):
+                    break
+            base = (REGION_BASE_WIDE + offset) & m.MASK64
+            if base & ((1 << exponent) - 1):
+                base = rng.getrandbits(64) & ~((1 << exponent) - 1)
+            unit = 1 << (exponent + m.CAP_MW)
+            bottom = (base >> exponent) & m.MANTISSA_MASK
+            top_field = rng.getrandbits(m.CAP_MW)
+            limit = ((bottom >> 11) - 1) & 7
+            middle_high = [limit, (limit - 1) & 7, (limit + 1) & 7][choice % 3] if choice < 6 else rng.randrange(0, 8)
+            middle = (middle_high << 11) | rng.getrandbits(11)
+            address_high = middle_high < limit
+            bottom_high = (bottom >> 11) < limit
+            correction = 1 if bottom_high and not address_high else (-1 if address_high and not bottom_high else 0)
+            upper = ((base & ~(unit - 1)) - correction * unit) & ~(unit - 1) & m.MASK64
+            cursor = (upper | (middle << exponent)) & m.MASK64
+            cap = m.make_cap(cursor, bottom, top_field, exponent_field, perms=rng.randrange(0, 16),
+                             reserved=rng.getrandbits(21))
+            caps.append((path, cap))
+    return caps
+
+
 class Bitmap:
     def __init__(self, rng, memory):
         self.memory = memory
@@ -242,7 +286,7 @@ def generate(folder):
     rng = random.Random(SEED)
     os.makedirs(folder, exist_ok=True)
     pages = Pages(rng)
-    memory = m.Memory()
+    memory = m.BitmapMemory(BITMAP_BASE, BITMAP_BASE + BITMAP_BEATS * 16)
     bitmap = Bitmap(rng, memory)
     counts = {}
 
@@ -490,8 +534,20 @@ def generate(folder):
     for path, cap in phase_caps[2]:
         expected = m.revoke(cap, REGION_BASE, REGION_SIZE_SMALL, BITMAP_BASE, phase1_memory)
         caps_revoke.append(cap_record(path, cap, expected, 2))
+
+    # Phase 3: a 4 GB region, whose bitmap reaches past the loaded part. Its
+    # own generator keeps every other vector file as it was.
+    wide_rng = random.Random(SEED + PHASE_WIDE)
+    wide_memory = m.BitmapMemory(BITMAP_BASE, BITMAP_BASE + BITMAP_BEATS * 16)
+    wide_memory.bytes = dict(phase1_memory.bytes)
+    wide_caps = wide_region_caps(wide_rng, 0, wide_memory) + wide_region_caps(wide_rng, 1, wide_memory)
+    counts["caps_revoke_wide"] = len(caps_revoke)
+    for path, cap in wide_caps:
+        expected = m.revoke(cap, REGION_BASE_WIDE, REGION_SIZE_WIDE, BITMAP_BASE, wide_memory)
+        caps_revoke.append(cap_record(path, cap, expected, PHASE_WIDE))
     counts["caps_revoke"] = write_records(folder, "caps_revoke.hex", 320, caps_revoke,
-                                          "revocation: phase 0 loaded bitmap, phase 1 flipped bits, phase 2 small region")
+                                          "revocation: phase 0 loaded bitmap, phase 1 flipped bits, phase 2 small region, "
+                                          "phase 3 4 GB region")
 
     # Directed capability loads: BIST revocation and first access after reset
     directed_caps = []
@@ -516,12 +572,21 @@ def generate(folder):
     counts["bitmap_beats"] = write_records(folder, "bitmap.hex", 128, bitmap.beats(),
                                            "revocation bitmap at bitmap_base, one 16-byte beat a line")
 
-    # Sweep range: capabilities stored in each granule, and the revoked granules
+    # Sweep range: capabilities stored in each granule, and the revoked granules.
+    # Some bases share the bitmap beat of the region capability before them,
+    # which the sweep then reads once. That choice comes from a generator of
+    # its own, so that the other capabilities stay as they were.
+    near_rng = random.Random(SEED + 5)
     sweep_beats = []
+    last_region_granule = None
     for granule in range(SWEEP_BEATS):
         choice = rng.random()
         if choice < 0.6:
-            cap = region_cap(rng, rng.randrange(0, 1 << 16))
+            region_granule = rng.randrange(0, 1 << 16)
+            if last_region_granule is not None and near_rng.random() < 0.4:
+                region_granule = (last_region_granule & ~127) | near_rng.randrange(0, 128)
+            last_region_granule = region_granule
+            cap = region_cap(rng, region_granule)
         elif choice < 0.8:
             cap = outside_cap(rng)
         else:
@@ -544,6 +609,7 @@ def generate(folder):
         "fill_workload_base": FILL_WORKLOAD_BASE, "fill_stress_base": FILL_STRESS_BASE,
         "fill_tags_base": FILL_TAGS_BASE, "flush_va_vpn": flush_main[5],
         "stuck_bitmap_line": STUCK_BITMAP_LINE,
+        "region_base_wide": REGION_BASE_WIDE, "region_size_wide": REGION_SIZE_WIDE,
     }
     values.update(counts)
     write_records(folder, "config.hex", 64, [values[name] for name in CONFIG_NAMES],
@@ -552,4 +618,6 @@ def generate(folder):
 
 # The vectors are committed: rerun from the project root after a change here.
 if __name__ == "__main__":
-    generate(sys.argv[1] if len(sys.argv) > 1 else "tests/cases")
+    parser = argparse.ArgumentParser(description="Write the testbench vectors.")
+    parser.add_argument("--out", default="tests/cases", help="folder for the vector files")
+    generate(parser.parse_args().out)

@@ -700,6 +700,19 @@ module dmmu_tb;
     reg_write(REG_TC_FLUSH, 64'd1);
   endtask
 
+  // With no traffic, no fill hold reason remains once a flush has been
+  // acknowledged: the hold falls within a few cycles and stays low.
+  task automatic expect_fill_hold_released(string after);
+    `WAIT_FOR(!l2_fill_hold, 8, {"l2_fill_hold to fall after ", after})
+    for (int index = 0; index < 256 && !l2_fill_hold; index++) begin
+      @(negedge clk);
+      if (l2_fill_hold) begin
+        check_fail($sformatf("l2_fill_hold high again %0d cycles after %s, with no traffic", index + 1, after));
+        break;
+      end
+    end
+  endtask
+
   task automatic bm_flush();
     reg_write(REG_BM_FLUSH, 64'd1);
   endtask
@@ -710,6 +723,7 @@ module dmmu_tb;
     u_l1.store_percent = 0;
     u_l1.evict_percent = 0;
     u_l2.probe_percent = 0;
+    u_l2.probe_on_grant_percent = 0;
     drain(20000);
     enable_sources(0);
     wait_tags_quiet(20000);
@@ -718,6 +732,7 @@ module dmmu_tb;
     `WAIT_FOR(!u_l2.probe_busy(), 2000, "probes to finish")
     u_l2.ready_percent = 30;
     tc_flush();
+    expect_fill_hold_released("the tag-cache flush");
     `WAIT_FOR(u_l2.outstanding() == 0, 4000, "L2 reads to finish")
     step(16);
     if (u_l1.unanswered_reports() != 0) begin
@@ -837,6 +852,19 @@ module dmmu_tb;
     cap_phase = 2;
     push_caps(caps_revoke, 0, cfg_count(CFG_CAPS_REVOKE), 2);
     drain(40000);
+
+    // A 4 GB region: bases of every exponent, their bitmap beyond the loaded part
+    reg_write(REG_REGION_BASE, cfg(CFG_REGION_BASE_WIDE));
+    reg_write(REG_REGION_SIZE, cfg(CFG_REGION_SIZE_WIDE));
+    reg_expect(REG_REGION_BASE, '1, cfg(CFG_REGION_BASE_WIDE));
+    reg_expect(REG_REGION_SIZE, 64'h3f, cfg(CFG_REGION_SIZE_WIDE));
+    region_base_now = cfg(CFG_REGION_BASE_WIDE);
+    region_size_now = cfg_count(CFG_REGION_SIZE_WIDE);
+    bm_flush();
+    cap_phase = PHASE_WIDE;
+    push_caps(caps_revoke, cfg_count(CFG_CAPS_REVOKE_WIDE), cfg_count(CFG_CAPS_REVOKE) - cfg_count(CFG_CAPS_REVOKE_WIDE),
+              PHASE_WIDE);
+    drain(60000);
     finish_run();
   endtask
 
@@ -920,12 +948,15 @@ module dmmu_tb;
       end
     end
 
-    // Random probes and a write back and invalidate, with traffic running
+    // Random probes, some in the cycle after the granting fill, and a write
+    // back and invalidate, with traffic running
     u_l1.unpin_all();
     u_l2.probe_percent = 4;
+    u_l2.probe_on_grant_percent = 30;
     step(200);
     tc_flush();
     step(600);
+    u_l2.probe_on_grant_percent = 0;
 
     // A flush requested right after a write-back is taken writes it back too
     u_l1.fill_mode = 0;
@@ -992,7 +1023,17 @@ module dmmu_tb;
     reg_expect(REG_SWEEP_START, 64'hffff_ffff_ffff, cfg(CFG_SWEEP_START));
     reg_expect(REG_SWEEP_END, 64'hffff_ffff_ffff, cfg(CFG_SWEEP_END));
     sweep_active = 1;
+    u_l1.upd_ready_percent = 25;
     reg_write(REG_SWEEP_CTRL, 64'd1);
+
+    // Range writes and a second start while the sweep runs are ignored
+    reg_expect(REG_STATUS, 64'h2, 64'h2);
+    reg_write(REG_SWEEP_START, cfg(CFG_SWEEP_END));
+    reg_write(REG_SWEEP_END, cfg(CFG_SWEEP_END) + 64'h1000);
+    reg_write(REG_SWEEP_CTRL, 64'd1);
+    reg_expect(REG_SWEEP_START, 64'hffff_ffff_ffff, cfg(CFG_SWEEP_START));
+    reg_expect(REG_SWEEP_END, 64'hffff_ffff_ffff, cfg(CFG_SWEEP_END));
+
     polls = 0;
     do begin
       step(16);
@@ -1002,6 +1043,7 @@ module dmmu_tb;
     if (control[0]) begin
       check_fail("sweep still busy after 4000 polls");
     end
+    u_l1.upd_ready_percent = 80;
     reg_expect(REG_STATUS, 64'h2, 64'h0);
     if (int'(control[63:32]) != expected_cleared) begin
       check_fail($sformatf("sweep cleared %0d tags, expected %0d", control[63:32], expected_cleared));
@@ -1020,8 +1062,28 @@ module dmmu_tb;
     truth_apply_sweep();
     sweep_active = 0;
     u_l1.clean_write_back = 0;
+
+    // An empty and a reversed range end at once and zero the count
+    empty_sweep(cfg(CFG_SWEEP_START), cfg(CFG_SWEEP_START));
+    empty_sweep(cfg(CFG_SWEEP_END), cfg(CFG_SWEEP_START));
     step(800);
     finish_run();
+  endtask
+
+  task automatic empty_sweep(logic [63:0] start, logic [63:0] stop);
+    logic [63:0] control;
+    reg_write(REG_SWEEP_START, start);
+    reg_write(REG_SWEEP_END, stop);
+    reg_write(REG_SWEEP_CTRL, 64'd1);
+    for (int poll = 0; poll < 4; poll++) begin
+      reg_read(REG_SWEEP_CTRL, control);
+      if (!control[0]) begin
+        break;
+      end
+    end
+    if (control != 64'd0) begin
+      check_fail($sformatf("sweep of the empty range %h to %h: SWEEP_CTRL reads %h, expected 0", start, stop, control));
+    end
   endtask
 
   // Flushes and ASID and root writes with misses in flight
@@ -1284,6 +1346,7 @@ module dmmu_tb;
     u_l1.evict_percent = 3;
     u_l1.upd_ready_percent = 70;
     u_l2.probe_percent = 3;
+    u_l2.probe_on_grant_percent = 10;
     u_agu0.bubble_percent = 10;
     u_l1.cld_bubble_percent = 10;
     push_pool(ops_translate, 0, cfg_count(CFG_OPS_TRANSLATE), 300);

@@ -41,6 +41,7 @@ module dmmu_tb_l2
   int delay_min;
   int delay_max;
   int probe_percent;
+  int probe_on_grant_percent;
   int reads;
   int read_owns;
   int writes;
@@ -109,8 +110,14 @@ module dmmu_tb_l2
     return 38'((beat_pa(address) - tag_base_now) >> 3);
   endfunction
 
+  // The region's bitmap, one bit per 16 bytes of the region, or at least the loaded part
   function automatic bit in_bitmap(logic [GRANULE_W-1:0] address);
-    return beat_pa(address) >= bitmap_base_now && beat_pa(address) < bitmap_base_now + 48'(16 * MAX_BITMAP);
+    logic [47:0] bitmap_bytes;
+    bitmap_bytes = 48'd1 << (region_size_now - 7);
+    if (bitmap_bytes < 48'(16 * MAX_BITMAP)) begin
+      bitmap_bytes = 48'(16 * MAX_BITMAP);
+    end
+    return beat_pa(address) >= bitmap_base_now && beat_pa(address) < bitmap_base_now + bitmap_bytes;
   endfunction
 
   function automatic bit in_sweep_data(logic [GRANULE_W-1:0] address);
@@ -122,7 +129,7 @@ module dmmu_tb_l2
       return {memory_line(low_line(address) + 38'd1), memory_line(low_line(address))};
     end
     if (in_bitmap(address)) begin
-      return bitmap_memory[int'((beat_pa(address) - bitmap_base_now) >> 4)];
+      return bitmap_beat(beat_pa(address));
     end
     return sweep_memory[int'((beat_pa(address) - 48'(cfg(CFG_SWEEP_START))) >> 4)];
   endfunction
@@ -145,6 +152,7 @@ module dmmu_tb_l2
     delay_min = 4;
     delay_max = 24;
     probe_percent = 0;
+    probe_on_grant_percent = 0;
     reads = 0;
     read_owns = 0;
     writes = 0;
@@ -302,6 +310,12 @@ module dmmu_tb_l2
           owned[presented.own_low] = 1;
           if (presented.own_both) begin
             owned[presented.own_low ^ 38'd1] = 1;
+          end
+          // Another core asks for the line as soon as the grant is accepted.
+          // No random draw while this is off, so that other runs keep their
+          // random sequence.
+          if (probe_on_grant_percent > 0 && int'($urandom_range(99)) < probe_on_grant_percent) begin
+            probe_queue.push_back(presented.own_low);
           end
         end
         presenting = 0;

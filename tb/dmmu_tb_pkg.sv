@@ -40,17 +40,21 @@ package dmmu_tb_pkg;
   localparam int CFG_SWEEP_BEATS        = 27;
   localparam int CFG_FLUSH_VA_VPN       = 28;
   localparam int CFG_STUCK_BITMAP_LINE  = 29;
-  localparam int CFG_WORDS              = 30;
+  localparam int CFG_REGION_BASE_WIDE   = 30;
+  localparam int CFG_REGION_SIZE_WIDE   = 31;
+  localparam int CFG_CAPS_REVOKE_WIDE   = 32;
+  localparam int CFG_WORDS              = 33;
 
   localparam int MAX_PAGES   = 512;
   localparam int MAX_OPS     = 2048;
-  localparam int MAX_CAPS    = 1536;
+  localparam int MAX_CAPS    = 2560;
   localparam int MAX_FLIPS   = 128;
   localparam int MAX_BITMAP  = 512;
   localparam int MAX_SWEEP   = 1024;
   localparam int SWEEP_LINES = MAX_SWEEP / 64;
 
   localparam int PHASE_BIST_FLIP = 8;
+  localparam int PHASE_WIDE      = 3;
   localparam int INIT_CYCLES     = 256;
 
   // Operation record: [63:0] address, [192:64] capability, [194:193] kind,
@@ -347,16 +351,45 @@ package dmmu_tb_pkg;
   // --------------------------------------------------------------------------
   // Revocation
   // --------------------------------------------------------------------------
-  function automatic bit bitmap_bit(logic [47:0] granule);
-    logic [47:0] byte_address;
+  // Fixed hash of the bench's default memory contents
+  function automatic logic [63:0] mix64(logic [63:0] value);
+    value = value * 64'h9E3779B97F4A7C15;
+    value ^= value >> 29;
+    value = value * 64'hBF58476D1CE4E5B9;
+    value ^= value >> 32;
+    return value;
+  endfunction
+
+  // The bitmap file fills the first MAX_BITMAP beats from the configured
+  // bitmap base. Beyond them, as a region of up to 4 GB needs, every byte
+  // reads as a fixed hash of its address (model/dmmu_model.py, the same).
+  function automatic bit in_loaded_bitmap(logic [47:0] address);
+    return address >= 48'(cfg(CFG_BITMAP_BASE)) && address < 48'(cfg(CFG_BITMAP_BASE)) + 48'(16 * MAX_BITMAP);
+  endfunction
+
+  function automatic logic [7:0] bitmap_byte(logic [47:0] address);
     logic [47:0] offset;
-    offset = bitmap_base_now + (granule >> 3) - cfg(CFG_BITMAP_BASE);
-    if (offset >= 48'(16 * MAX_BITMAP)) begin
-      check_fail($sformatf("bitmap granule %0h outside the bench's bitmap", granule));
-      return 0;
+    logic [63:0] word;
+    if (in_loaded_bitmap(address)) begin
+      offset = address - 48'(cfg(CFG_BITMAP_BASE));
+      return bitmap_memory[offset >> 4][offset[3:0] * 8 +: 8];
     end
-    byte_address = offset;
-    return bitmap_memory[byte_address >> 4][byte_address[3:0] * 8 + int'(granule[2:0])];
+    word = mix64(64'(address >> 3) ^ 64'hB17A5);
+    return word[address[2:0] * 8 +: 8];
+  endfunction
+
+  function automatic logic [127:0] bitmap_beat(logic [47:0] address);
+    logic [127:0] beat;
+    for (int offset = 0; offset < 16; offset++) begin
+      beat[offset * 8 +: 8] = bitmap_byte({address[47:4], 4'(offset)});
+    end
+    return beat;
+  endfunction
+
+  function automatic bit bitmap_bit(logic [47:0] granule);
+    logic [7:0] value;
+    value = bitmap_byte(bitmap_base_now + (granule >> 3));
+    return value[granule[2:0]];
   endfunction
 
   function automatic void flip_bitmap(logic [47:0] granule);
@@ -397,14 +430,6 @@ package dmmu_tb_pkg;
   logic [63:0] tag_memory [logic [37:0]];
   logic [63:0] tag_truth  [logic [37:0]];
   bit          sweep_active;
-
-  function automatic logic [63:0] mix64(logic [63:0] value);
-    value = value * 64'h9E3779B97F4A7C15;
-    value ^= value >> 29;
-    value = value * 64'hBF58476D1CE4E5B9;
-    value ^= value >> 32;
-    return value;
-  endfunction
 
   function automatic logic [63:0] tag_line_default(logic [37:0] index);
     return mix64(64'(index) ^ 64'h5DEECE66D);

@@ -158,10 +158,14 @@ set ratio [expr {$core_width / $core_height}]
 check outline [expr {abs($ratio / $outline_ratio - 1) <= $outline_margin}] \
   [format "core %.2f x %.2f um, %.3f:1 (target 3:2)" $core_width $core_height $ratio]
 
+# Taps, fill, decaps and buffers are left out, as the specification counts
+# it (Outline). The starting netlist's buffers are synthesis's, which the
+# placer removes before it places (RSZ-0026); the tree's are buffers too.
 proc utilization {block} {
   set area 0.0
   foreach inst [$block getInsts] {
-    if {[string match TAPCELL* [[$inst getMaster] getName]]} {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER} || [string match BUF* [$master getName]]} {
       continue
     }
     set area [expr {$area + [master_area $inst]}]

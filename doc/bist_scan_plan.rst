@@ -66,7 +66,14 @@ Scan
 Synthesis maps every flop to a plain D flop. A flow script then swaps each
 one for the scan flop SDFH of the same drive and stitches the flops into at
 most 16 chains of at most 800 flops, ordered by placement. No flop has an
-asynchronous reset, because ASAP7 has no scan flop with one.
+asynchronous reset, because ASAP7 has no scan flop with one. SDFH has only
+an inverting output, so every stage of a chain inverts.
+
+A chain link is a QN-to-SI path with no logic, so it fails hold wherever
+its two flops hang on clock nets that arrive apart. After the clock tree is
+built, each chain keeps its flops and its first and last flop, and takes the
+others one leaf clock net at a time. On placement P3 this cut the links
+between different clock nets from 7,759 to 1,617.
 
 The scan ports are listed in the next table.
 
@@ -89,6 +96,18 @@ The scan ports are listed in the next table.
 Shift runs at 100 MHz. Capture uses the functional clock and the functional
 constraints. The SRAM macros are not on the chains and are tested by BIST.
 The clock-gate cells' enables are tested through their test enable only.
+
+``test_mode`` may be raised only while the block is idle, that is after a
+tag-cache flush has been acknowledged with no traffic offered. While it is
+high every clock gate is open, so gated state reloads in every cycle, and a
+write-back that the tag cache holds could be written into two ways.
+
+The flush test (``make scan-flush``, and ``make scan-flush-final`` on the
+routed netlist) writes the netlist from the database, traces each chain from
+``scan_in`` to ``scan_out``, and shifts a marker through all 16 chains in
+Verilator with the platform's cell models at 100 MHz. Every ``scan_out``
+must repeat its input, inverted as the trace predicts, after exactly the
+chain's length. A netlist copy with one link cut fails it.
 
 The flop budget is 12,800 (16 chains of 800). The RTL holds about 12,500
 flops after the second synthesis round, so the chains are about 780 flops

@@ -267,12 +267,20 @@ The bench found the cases below in the tag cache after the protocol fixes.
        two ways of a set hold one tag line, after the fill-rate windows.
        The unchanged RTL fails the same way. Seeds 1 and 3 pass, and the
        sign-off bench runs seed 1.
-     - Not found yet. The failure lies in the quiet wait or in the
-       test-mode stretch, where the block's function is not defined.
-     - Open.
+     - The bench raised ``test_mode`` when the L1 was quiet, while the tag
+       cache still held a write-back. With every clock gate open the
+       engine's gated state reloaded, and the write went into a second way
+       (seed 2: tag line 0xc081e, ``test_mode`` at cycle 19478, the write at
+       19482). The specification now allows ``test_mode`` only while the
+       block is idle, and the bench flushes the tag cache first.
+     - Bench fixed. Seeds 1 to 5 are the covering runs.
    * - B-3
      - Found by reading the RTL, not seen in a run. A refill whose victim
        is pinned by a write-back in a higher buffer entry gets no priority
        from the B-1 fix, so a long write-back stream could hold it off.
-     - None yet.
-     - Open.
+     - A refill that gives up on a pinned victim names its line to the
+       write-back buffer, whose next merge takes every entry of that line.
+       A victim whose own line keeps receiving granted write-backs, or
+       whose updates wait on the L1, stays pinned while the L1 does that.
+     - Fixed in commit c0d9863, by reading. No run shows the case before
+       or after the fix.

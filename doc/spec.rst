@@ -527,6 +527,8 @@ The write-back buffer has 8 entries of one data line each (line address,
 four tags and four known bits). One read-modify-write merges every entry of
 a tag line. The entries of the last operation's tag line merge first, so a
 probe that waits for a held write-back is served before newer write-backs.
+A refill that gives up on a victim pinned by held write-backs names that
+line to the buffer, whose next merge takes all of its entries.
 The block takes at most one write-back every two cycles. A sweep clear removes the tag from the tag line and
 from every held write-back of that line, and is sent to the L1 on the update
 lane after every earlier fill-tag message of that line.
@@ -747,7 +749,10 @@ RTL with ``scan_out`` tied low until insertion.
 
 While ``test_mode`` is high every clock gate is open, so gated registers load
 in every cycle. The block's function is then not defined, and ``test_mode``
-must be low in functional use and during BIST.
+must be low in functional use and during BIST. It may be raised only while
+the block is idle, after a tag-cache flush has been acknowledged with no
+traffic offered. Otherwise a write-back that the tag cache holds can be
+written into two ways of one set.
 
 Floorplan and clocking
 ======================

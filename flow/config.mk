@@ -90,10 +90,18 @@ export POST_DETAIL_PLACE_TCL = $(DMMU_FLOW)/place_check.tcl
 # ----------------------------------------------------------------------------
 # Port budgets count from the built tree's mean arrival, so the constraints
 # are read again after the tree and timing is repaired then.
+# Leaf clusters of at most 16 flops within 25 um, and BUFx12f below the root,
+# gave the least spread of register arrivals in trials on placement P3.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -sink_clustering_size 16 -sink_clustering_max_diameter 25 \
+                  -root_buf BUFx24_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L
+
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(DMMU_FLOW)/cts_pre.tcl
 export POST_CTS_TCL           = $(DMMU_FLOW)/cts_post.tcl
-export HOLD_SLACK_MARGIN      = 15
+# Sign-off's own 10 ps hold uncertainty stands on top of this margin. With 15 ps,
+# every scan link needed a buffer (trial on placement P3: 5,005 of 12,531).
+export HOLD_SLACK_MARGIN      = 5
 
 # ----------------------------------------------------------------------------
 # Final report

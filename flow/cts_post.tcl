@@ -14,6 +14,14 @@ free_test_pins
 log_cmd estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Clock-gate branch and scan links
+# ----------------------------------------------------------------------------
+source $::env(DMMU_FLOW)/cts_gates.tcl
+source $::env(DMMU_FLOW)/cts_scan.tcl
+restitch_by_clock
+log_cmd estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # SRAM clock pins on the register tree
 # ----------------------------------------------------------------------------
 # Each SRAM gets a clock buffer of its own beside its clock pin, fed from the
@@ -28,10 +36,6 @@ set early_ps        50.0
 set sram_buffer     BUFx8_ASAP7_75t_L
 set buffer_delay_ps 25.0
 set tap_reach_um    80.0
-
-proc is_tree_buffer {master} {
-  return [regexp {^(BUF|CLKBUF)} [$master getName]]
-}
 
 # Nets of the ungated tree from the clock port: net -> driver instance
 proc tree_nets {root} {
@@ -88,8 +92,10 @@ proc timer_pin {inst pin} {
   return $found
 }
 
+# Targets count from the registers' mean late arrival at the slow corner, the
+# same measure as each SRAM pin's arrival below.
 set block [flow_block]
-set mean [mean_clock_arrival clk slow]
+set mean [mean_arrival [dict keys $flops]]
 set taps [dict create]
 dict for {net driver} [tree_nets [[$block findBTerm clk] getNet]] {
   set output [[$driver getFirstOutput] getMTerm]
@@ -174,7 +180,7 @@ for {set round 0} {$round < 3} {incr round} {
 log_cmd estimate_parasitics -placement
 
 set report [open [flow_report_file clock_srams.txt] w]
-puts $report [format "registers' mean clock arrival at the slow corner: %.1f ps" $mean]
+puts $report [format "registers' mean late clock arrival at the slow corner: %.1f ps" $mean]
 foreach entry $clocked {
   lassign $entry inst buffer near target
   set tap [[$buffer findITerm A] getNet]
@@ -187,7 +193,13 @@ close $report
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-repair_timing_helper
+# The kit's hold cells (HB) fall under the platform's bar on weak cells.
+# Freed for this repair alone, they give about twice a buffer's delay per
+# cell. Hold repair also needs more than the resizer's default cap of
+# buffers, a fifth of the instances: the SRAM inputs, the port inputs and
+# the scan links.
+unset_dont_use [get_lib_cells {HB*_ASAP7_75t_R HB*_ASAP7_75t_L}]
+repair_timing_helper -max_buffer_percent 35
 detailed_placement
 check_placement -verbose
 log_cmd estimate_parasitics -placement

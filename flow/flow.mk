@@ -35,7 +35,10 @@ FLOW_LIBRARY     := $(FLOW_DIR)/setup.tcl
 FLOW_PLAN        := $(FLOW_DIR)/plan.tcl
 FLOW_CONSTRAINTS := $(wildcard constraints/dmmu_*.sdc constraints/dmmu_common.tcl)
 
-.PHONY: synth floorplan place cts route final pin-order check-floorplan place-timing
+# Steps that the clock-tree hooks source
+FLOW_CTS_STEPS   := $(FLOW_DIR)/cts_gates.tcl $(FLOW_DIR)/cts_scan.tcl $(FLOW_DIR)/scan.tcl
+
+.PHONY: synth floorplan place cts grt route final pin-order check-floorplan place-timing
 .PHONY: FORCE
 FORCE:
 
@@ -43,6 +46,7 @@ synth:     $(FLOW_KEYS)/synth.done
 floorplan: $(FLOW_KEYS)/floorplan.done
 place:     $(FLOW_KEYS)/place.done
 cts:       $(FLOW_KEYS)/cts.done
+grt:       $(FLOW_KEYS)/grt.done
 route:     $(FLOW_KEYS)/route.done
 final:     $(FLOW_KEYS)/final.done
 
@@ -65,10 +69,13 @@ $(FLOW_KEYS)/place.key: $(FLOW_KEYS)/floorplan.done FORCE
 	@$(call flow_key,place,$(FLOW_OUT)/2_floorplan.odb $(FLOW_OUT)/2_floorplan.sdc $(FLOW_LIBRARY) $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/report_timing.tcl)
 
 $(FLOW_KEYS)/cts.key: $(FLOW_KEYS)/place.done FORCE
-	@$(call flow_key,cts,$(FLOW_OUT)/3_place.odb $(FLOW_OUT)/3_place.sdc $(FLOW_LIBRARY) $(FLOW_PLAN) $(FLOW_CONSTRAINTS))
+	@$(call flow_key,cts,$(FLOW_OUT)/3_place.odb $(FLOW_OUT)/3_place.sdc $(FLOW_LIBRARY) $(FLOW_PLAN) $(FLOW_CONSTRAINTS) $(FLOW_CTS_STEPS))
 
-$(FLOW_KEYS)/route.key: $(FLOW_KEYS)/cts.done FORCE
+$(FLOW_KEYS)/grt.key: $(FLOW_KEYS)/cts.done FORCE
 	@$(call flow_key,grt,$(FLOW_OUT)/4_cts.odb $(FLOW_OUT)/4_cts.sdc $(FLOW_LIBRARY))
+
+$(FLOW_KEYS)/route.key: $(FLOW_KEYS)/grt.done FORCE
+	@$(call flow_key,route,$(FLOW_OUT)/5_1_grt.odb $(FLOW_OUT)/5_1_grt.sdc $(FLOW_LIBRARY))
 
 $(FLOW_KEYS)/final.key: $(FLOW_KEYS)/route.done FORCE
 	@$(call flow_key,final,$(FLOW_OUT)/5_route.odb $(FLOW_OUT)/5_route.sdc $(FLOW_LIBRARY))
@@ -93,8 +100,13 @@ $(FLOW_KEYS)/cts.done: $(FLOW_KEYS)/cts.key
 	$(ORFS) do-cts
 	touch $@
 
+# Global route is judged on its own before the long detailed route
+$(FLOW_KEYS)/grt.done: $(FLOW_KEYS)/grt.key
+	$(ORFS) do-5_1_grt
+	touch $@
+
 $(FLOW_KEYS)/route.done: $(FLOW_KEYS)/route.key
-	$(ORFS) do-route
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 $(FLOW_KEYS)/final.done: $(FLOW_KEYS)/final.key
@@ -118,6 +130,96 @@ place-timing:
 
 check-floorplan:
 	$(FLOOR_CHECK)
+
+# Scan shift through every chain of a netlist written from a database, and
+# control outputs known after reset in the synthesized netlist (four-state)
+.PHONY: scan-flush scan-flush-final reset-x
+SIM_WORK := $(FLOW_WORK)/sim
+
+scan_flush = DMMU_ODB=$(1) DMMU_CHAINS=$(2) \
+               DMMU_SIM_DIR=$(SIM_WORK)/scan_flush_$(basename $(notdir $(1))) scripts/scan_flush.sh
+
+scan-flush: place
+	$(call scan_flush,$(PLACED_ODB),$(FLOW_OUT)/scan_chains.txt)
+
+# Chains restitched after the clock tree have a listing of their own
+scan-flush-final: final
+	$(call scan_flush,$(FLOW_OUT)/6_final.odb,$$(ls $(FLOW_OUT)/scan_chains_cts.txt 2>/dev/null || echo $(FLOW_OUT)/scan_chains.txt))
+
+reset-x: synth
+	DMMU_NETLIST=$(FLOW_OUT)/1_2_yosys.v DMMU_SIM_DIR=$(SIM_WORK)/reset_x scripts/reset_x.sh
+
+# The Vt mix of the final database, or of VT_MIX_ODB
+.PHONY: vt-mix clock-check check-faults
+VT_MIX_ODB ?= $(FLOW_OUT)/6_final.odb
+
+vt-mix:
+	DMMU_ODB=$(VT_MIX_ODB) $(OPENROAD_RUN) scripts/check_vt_mix.tcl
+
+# Clock skew and macro clock offsets, one corner per session: ORFS's run
+# target loads only the corner that CORNERS names. The final database is
+# read with its extracted SPEF; another CLOCK_ODB takes the placement
+# estimate unless CLOCK_SPEF names one.
+CHECK_WORK    := $(abspath build/checks)
+CLOCK_ODB     ?= $(FLOW_OUT)/6_final.odb
+CLOCK_SPEF    ?= $(if $(filter %/6_final.odb,$(CLOCK_ODB)),$(FLOW_OUT)/6_final.spef)
+CLOCK_CORNERS ?= slow fast
+
+clock-check:
+	@status=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	  DMMU_ODB=$(CLOCK_ODB) DMMU_SPEF=$(CLOCK_SPEF) \
+	    $(ORFS) WORK_HOME=$(CHECK_WORK) CORNERS=$$corner RUN_SCRIPT=$(abspath scripts/check_clock_tree.tcl) \
+	    RUN_LOG_NAME_STEM=clock_check_$$corner run || status=1; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Each project check on a doctored copy of a database
+# ----------------------------------------------------------------------------
+# Passes only when every check ends in CHECK FAIL with the item that its
+# fault breaks among the failures. The clock fault needs the tree database.
+FAULT_WORK := $(CHECK_WORK)/faults
+FLOW_CHECK  = $(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk
+
+fault_seen = if grep -q '^CHECK FAIL' $(1) && grep -q '^FAIL $(2)' $(1); then \
+               echo "fault seen: $(3)"; \
+             else \
+               echo "fault missed: $(3), see $(1)"; exit 1; \
+             fi
+
+check-faults:
+	@mkdir -p $(FAULT_WORK)
+	DMMU_ODB=$(PLACED_ODB) DMMU_FAULT_ODB=$(FAULT_WORK)/vt_mix.odb $(OPENROAD_RUN) scripts/fault_vt_mix.tcl
+	$(FLOW_CHECK) vt-mix VT_MIX_ODB=$(FAULT_WORK)/vt_mix.odb > $(FAULT_WORK)/vt_mix.log 2>&1 || true
+	@$(call fault_seen,$(FAULT_WORK)/vt_mix.log,SLVT share,RVT cells swapped to SLVT)
+
+	DMMU_ODB=$(PLACED_ODB) DMMU_FAULT_ODB=$(FAULT_WORK)/floorplan.odb $(OPENROAD_RUN) scripts/fault_floorplan.tcl
+	$(FLOW_CHECK) check-floorplan PLACED_ODB=$(FAULT_WORK)/floorplan.odb > $(FAULT_WORK)/floorplan.log 2>&1 || true
+	@$(call fault_seen,$(FAULT_WORK)/floorplan.log,east edge,a west pin moved to the east edge)
+
+	DMMU_ODB=$(FLOW_OUT)/4_cts.odb DMMU_FAULT_ODB=$(FAULT_WORK)/clock_tree.odb $(OPENROAD_RUN) scripts/fault_clock_tree.tcl
+	$(FLOW_CHECK) clock-check CLOCK_ODB=$(FAULT_WORK)/clock_tree.odb CLOCK_SPEF= CLOCK_CORNERS=slow \
+	  > $(FAULT_WORK)/clock_tree.log 2>&1 || true
+	@$(call fault_seen,$(FAULT_WORK)/clock_tree.log,macro clock *u_pipe0,DTLB macros of pipe 0 on a bitmap clock net)
+
+# ----------------------------------------------------------------------------
+# Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and SDC
+# ----------------------------------------------------------------------------
+HANDOFF := $(abspath build/handoff)
+
+.PHONY: handoff
+handoff: final
+	@mkdir -p $(HANDOFF)
+	for corner in slow fast; do \
+	  DMMU_ODB=$(FLOW_OUT)/6_final.odb DMMU_SPEF=$(FLOW_OUT)/6_final.spef DMMU_HANDOFF=$(HANDOFF) \
+	    $(ORFS) WORK_HOME=$(HANDOFF)/work CORNERS=$$corner RUN_SCRIPT=$(FLOW_DIR)/handoff.tcl \
+	    RUN_LOG_NAME_STEM=handoff_$$corner run || exit 1; \
+	done
+	cp $(FLOW_OUT)/6_final.gds $(HANDOFF)/dmmu.gds
+	cp $(FLOW_OUT)/6_final.spef $(HANDOFF)/dmmu.spef
+	cp constraints/dmmu_func.sdc constraints/dmmu_bist.sdc constraints/dmmu_shift.sdc constraints/dmmu_common.tcl $(HANDOFF)/
+	cp $(FLOW_DIR)/pin_order.txt $(HANDOFF)/
 
 # Writes the agreed pin order from the synthesized ports
 pin-order: synth

@@ -750,9 +750,14 @@ RTL with ``scan_out`` tied low until insertion.
 While ``test_mode`` is high every clock gate is open, so gated registers load
 in every cycle. The block's function is then not defined, and ``test_mode``
 must be low in functional use and during BIST. It may be raised only while
-the block is idle, after a tag-cache flush has been acknowledged with no
-traffic offered. Otherwise a write-back that the tag cache holds can be
-written into two ways of one set.
+the block is idle. A sufficient sequence is to offer no AGU, capability-load,
+L1 write-back or fill traffic, let probes finish, write TC_FLUSH and wait
+for its acknowledge, which comes only once the tag cache, the sweep engine
+and the L2 port have drained. Otherwise a write-back that the tag cache
+holds can be written into two ways of one set. After ``test_mode`` falls,
+the gated state holds what it last loaded, so the block is reset before
+functional use. The bench crosses a ``test_mode`` stretch without a reset
+only in ``test=fill_stress``, which checks the fill-bus stages alone.
 
 Floorplan and clocking
 ======================

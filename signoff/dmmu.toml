@@ -70,3 +70,21 @@ input_pct  = [0, 40]
 output_pct = [0, 40]
 driver     = "BUFx4_ASAP7_75t_L"
 load_ff    = 4
+
+# ----------------------------------------------------------------------------
+# Coverage: code that no input reaches
+# ----------------------------------------------------------------------------
+[[coverage.exclude]]
+module = "dmmu_control"
+text   = ["default: begin"]
+reason = "seq_state resets to SEQ_INIT and is only ever assigned one of its ten named codes"
+
+[[coverage.exclude]]
+module = "dmmu_sweep"
+text   = ["default: begin"]
+reason = "state resets to IDLE and is only ever assigned one of its named codes"
+
+[[coverage.exclude]]
+module = "dmmu_op_pipe"
+text   = ["if (dtlb_refill_done) begin"]
+reason = "the DTLB is never busy when a refill is accepted (no flush reaches a pipe that is not idle, and the previous refill ended before the miss), so it writes in the next cycle and refill_done is high in the one cycle the pipe spends in MODE_REFILL"

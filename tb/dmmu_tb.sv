@@ -871,6 +871,7 @@ module dmmu_tb;
   // Fill tags on hit, pending and forward; probes of owned tag lines
   task automatic run_tags();
     logic [LINE_W-1:0] base_line;
+    int                read_owns_before;
     startup();
     base_line = LINE_W'(cfg(CFG_FILL_TAGS_BASE) >> 6);
     l1_pool(48'(cfg(CFG_FILL_TAGS_BASE) + 48'h10_0000), 256, 48, 20);
@@ -979,6 +980,28 @@ module dmmu_tb;
       if (compare_tag_table() != 0) begin
         check_fail($sformatf("tag table misses the write-back of line %h taken just before the flush", line));
       end
+    end
+
+    // Victim order: after the flush, four tag lines fill the invalid ways of
+    // one set, and four more take their victims from the way counter, which
+    // names every way in four refills. None of the first four is left, so
+    // each of them is read again from the L2.
+    u_l1.capacity = 256;
+    for (int index = 0; index < 8; index++) begin
+      logic [LINE_W-1:0] line;
+      line = {38'(base_line >> 4) + 38'h80 + 38'(index * 256), 4'd7};
+      u_l1.request(line);
+      `WAIT_FOR(u_l1.is_resident(line) && !u_l1.is_pending(line), 4000, "a line of the victim-order set")
+    end
+    read_owns_before = u_l2.read_owns;
+    for (int index = 0; index < 4; index++) begin
+      logic [LINE_W-1:0] line;
+      line = {38'(base_line >> 4) + 38'h80 + 38'(index * 256), 4'd8};
+      u_l1.request(line);
+      `WAIT_FOR(u_l1.is_resident(line) && !u_l1.is_pending(line), 4000, "a first tag line of the victim-order set again")
+    end
+    if (u_l2.read_owns - read_owns_before != 4) begin
+      check_fail($sformatf("%0d of the 4 evicted tag lines read again from the L2, expected all", u_l2.read_owns - read_owns_before));
     end
     finish_run();
   endtask
@@ -1316,11 +1339,17 @@ module dmmu_tb;
     $display("note: write-backs %0d, write-back stall cycles %0d", u_l1.write_backs, u_l1.wb_stall_cycles);
 
     // Test mode: the fill-bus data stages load every cycle. The block's
-    // function is not defined with every clock gate open, so the traffic
-    // stops first and only idle beats cross the fill bus.
+    // function is not defined with every clock gate open, so test_mode rises
+    // only while the block is idle. The L1 going quiet is not enough, because
+    // the tag cache may still hold a write-back that it has taken. The
+    // traffic stops, a tag-cache flush is acknowledged only once the cache
+    // and the L2 port have drained, and only idle beats cross the fill bus.
     u_l1.store_percent = 0;
     u_l1.fill_mode = 0;
     wait_tags_quiet(20000);
+    tc_flush();
+    expect_fill_hold_released("the tag-cache flush before test mode");
+    `WAIT_FOR(u_l2.outstanding() == 0, 4000, "L2 reads to finish before test mode")
     u_fill.idle_noise = 1;
     test_mode = 1;
     step(300);

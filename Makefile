@@ -7,7 +7,7 @@ CONFIG  := signoff/dmmu.toml
 JOBS    ?= 8
 SIGNOFF := signoff run $(CONFIG) -j $(JOBS)
 
-.PHONY: all test mutants coverage early cases model signoff floorcheck ci
+.PHONY: all test mutants coverage early cases model signoff project-checks floorcheck ci
 
 all: test
 
@@ -15,8 +15,9 @@ all: test
 # Function
 # ----------------------------------------------------------------------------
 
+# Coverage joins the test from RTL freeze on
 test:
-	$(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff/test
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/test
 
 mutants:
 	$(SIGNOFF) --only mutants --out $(BUILD)/signoff/mutants
@@ -49,7 +50,19 @@ floorcheck: place
 # Sign-off
 # ----------------------------------------------------------------------------
 
-signoff: final
-	$(SIGNOFF) --out $(BUILD)/signoff/dmmu
+# The whole sign-off run, then the project's own checks of the targets that
+# signoff does not measure. RECORD=--record writes runs/signoff.csv.
+RECORD ?=
+
+signoff: final handoff
+	$(SIGNOFF) $(RECORD) --out $(BUILD)/signoff/dmmu
+	$(MAKE) --no-print-directory project-checks
+
+project-checks: place final
+	$(FLOOR_CHECK)
+	$(MAKE) --no-print-directory vt-mix
+	$(MAKE) --no-print-directory clock-check
+	$(MAKE) --no-print-directory scan-flush-final
+	$(MAKE) --no-print-directory reset-x
 
 ci: test early floorcheck

@@ -7,10 +7,12 @@ Stallion-DMMU Run Records
 Run table
 =========
 
-Each row is one implementation run. Slacks are at the slow corner with 5%
-OCV on cells and nets, 10% on the macros, 35 ps setup uncertainty,
-placement parasitics and ideal clocks. Hold, overflow and DRC counts come
-after routing, which no run has reached yet.
+Each row is one implementation run. Setup slacks are at the slow corner
+and hold slacks at the fast one, with 5% OCV on cells and nets, 10% on the
+macros, 35 ps setup and 10 ps hold uncertainty. Placement rows have
+placement parasitics and ideal clocks, clock-tree rows placement parasitics
+and the built tree, global-route rows global-route parasitics. The flow's
+own repair figures stand where no separate report was made.
 
 .. list-table::
    :header-rows: 1
@@ -52,6 +54,42 @@ after routing, which no run has reached yet.
      - not run
      - not run
      - 65,996 cells, 9,450.1 um2 of cells, core 273.35 x 181.98 um, 53.1%
+   * - C1
+     - commit ba4f555 (P3)
+     - clock tree
+     - +23.5 before hold repair
+     - 0
+     - -94.4 (fast), repair stopped at its cap
+     - not run
+     - not run
+     - 13,378 hold buffers (BUFx2)
+   * - P4
+     - commit c0d9863
+     - placement
+     - +62.7
+     - 0
+     - not run
+     - not run
+     - not run
+     - 65,969 cells, 9,454.0 um2 of cells, same core, 52.1% (buffers out)
+   * - C3
+     - commit c0d9863 (P4), flow of 14bc671
+     - clock tree
+     - +4.3 before hold repair
+     - 0
+     - +5.0 (fast, flow margin 5 ps met)
+     - not run
+     - not run
+     - 70,986 cells, 2,926 hold cells (HB4xp67)
+   * - G1
+     - commit c0d9863 (C3)
+     - global route
+     - +2.0
+     - 0
+     - +5.0 (fast)
+     - 0
+     - not run
+     - 71,506 cells, 477 more hold buffers, 1,027,505 um of wire
 
 Records
 =======
@@ -184,3 +222,99 @@ Placement ended with 65,996 cells of 9,450.1 um2 and the same core and
 utilization as P2. Worst setup slack is +123.1 ps, from ``rst_n`` into the
 DTLB victim counters. The merge-order change of B-1 moved the worst internal
 paths by a few ps, and the flow's placement varies by run.
+
+P4: placement of the RTL with the B-3 fix
+-----------------------------------------
+
+Run P4 is ``make place`` on commit c0d9863, whose RTL adds the refill's
+abandon signal to the write-back buffer. Synthesis and placement follow P3
+with the same floorplan. Placement ended with 65,969 cells of 9,454.0 um2.
+Worst setup slack is +62.7 ps, from ``l1t_wb_line`` into the write-back
+ready flop, against +123.1 ps on P3. The floorplan check passes. Starting
+utilization is 52.1% by the plan's count, which leaves buffers out (53.1%
+with synthesis's buffers, which the placer removes first). SLVT is 8.7% of
+the placed cells.
+
+C1 to C3: the clock tree and the hold buffers (DR-12)
+------------------------------------------------------
+
+Run C1 built the tree on placement P3 with the stock settings of the tree
+builder and a hold margin of 15 ps. The resizer stopped at its default cap
+of a fifth of the instances::
+
+    [INFO RSZ-0046] Found 11414 endpoints with hold violations.
+        final |       0 |   13378 |            0 |    +3.5% | -94.364 | -15445.169 | u_pipe0.t_top[0]$_DFF_P_/SI
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The worst paths were scan links, QN to SI with no logic, between flops on
+clock nets up to 120 ps apart. Trials on the same placement (four tree
+settings, one session each) put the registers' late arrivals at the slow
+corner between 382.6 and 524.8 ps, 440.2 ps in the median, with 4,852 to
+5,523 hold endpoints before repair. Leaf clusters of 16 flops within 25 um
+and BUFx12f below the root gave the narrowest spread (345.8 to 470.6 ps)
+and the fewest endpoints.
+
+Run C2 repeated C1 with those settings, the scan chains restitched by leaf
+clock net after the tree (flow/cts_scan.tcl) and the hold repair's cap
+raised to 35%. It met the 15 ps margin with 12,531 BUFx2 cells: 5,907 in
+front of D pins, 5,005 in front of SI pins and 26 in front of macro pins.
+At 15 ps on top of sign-off's 10 ps uncertainty every scan link needed a
+buffer, since a link's clock-to-output at the fast corner is about 27 ps.
+
+Run C3 is ``make cts`` on placement P4 with the flow of commit 14bc671: a
+margin of 5 ps, and the kit's hold cells (HB1 to HB4) freed for this repair
+only. The restitch cut the chain links between different clock nets from
+8,090 to 1,702. The tree builder's gated and ungated registers arrived
+1.4 ps apart on average, so no delay was added ahead of the clock gates.
+The resizer met the margin with 2,926 HB4xp67 cells, 1,523 of them in front
+of D pins, 665 in front of SI pins and none in front of macro pins alone::
+
+    [INFO RSZ-0046] Found 4204 endpoints with hold violations.
+        final |       6 |      11 |            0 |    +1.1% |   5.019 |   0.000 | u_pipe1.u_queue.g_entry[1].entry[110]$_DFF_P_/D
+
+The SRAM clock pins are held off the tree and hung on it afterwards, each
+through its own buffer fed from the tree net whose arrival puts it nearest
+its target. The clock check (scripts/check_clock_tree.tcl, placement
+parasitics, arrivals midway between early and late) read these offsets from
+the registers' mean on C3's database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Macros
+     - Slow corner (ps)
+     - Fast corner (ps)
+   * - DTLB, pipe 0 (two)
+     - -52.2, -52.9
+     - -37.8, -38.4
+   * - DTLB, pipe 1 (two)
+     - -58.3, -27.7
+     - -40.0, -14.5
+   * - L2 TLB (four)
+     - -21.0, -14.1, -35.4, -35.7
+     - -7.3, -9.3, -10.9, -11.2
+   * - Tag cache, data and tag (four)
+     - -41.2 to -37.1
+     - -20.4 to -16.9
+   * - Bitmaps (two)
+     - -5.2, +16.8
+     - -6.2, +9.4
+
+The offsets shrink at the fast corner with the buffer delays, and the L2
+TLB ways, whose nearby tree nets all arrive late, stay within 36 ps of the
+mean. The check fails 2 items at the slow corner and 8 at the fast one
+against its window of 50 +- 30 ps, and the register skew (112.5 ps at the
+slow corner, 94.4 ps at the fast one) against its 60 ps. DR-12 is therefore
+met in its purpose, since no hold cell stands in front of a macro pin
+alone, and missed in its figure.
+
+G1: global route
+----------------
+
+Run G1 is ``make grt`` on C3. Global routing on M2 to M7 ended with no
+overflow and 1,027,505 um of wire. The usage was 33.7% on M2, 39.2% on M3,
+25.3% on M4, 24.9% on M5, 20.6% on M6 and 8.8% on M7. The repair after it
+fixed 172 setup endpoints (worst +2.0 ps after) and added 477 hold buffers
+(worst +5.0 ps after, the flow's margin). Detailed routing started from this
+database.

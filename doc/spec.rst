@@ -24,8 +24,13 @@ bus to the L1 crosses the block from south to north through two register
 stages that the block owns.
 
 The block has one clock, ``clk``, and one synchronous reset, ``rst_n``,
-active low. It holds 18 SRAM macros, each behind a BIST collar, one March C-
-controller and scan chains inserted after synthesis.
+active low. It holds 14 SRAM macros with two tag-cache ways (TC_WAYS = 2),
+each behind a BIST collar, one March C- controller and scan chains inserted
+after synthesis.
+
+The RTL is frozen at commit c0d9863. A later change to rtl/ needs a reason
+from a report, a review finding or a failing test, and is made as an ECO
+on the frozen design's database, with the RTL change as a patch in eco/.
 
 The block is specified here in its own terms. The requirements and the
 architecture plan are the sources. Where this specification departs from
@@ -119,8 +124,10 @@ The macros are listed in the next table. The macro number is the bit of
      - fakeram7_256x34
      - Address tag, valid and dirty of the tag line
 
-The number of tag-cache ways is the package constant ``TC_WAYS``. It is 4,
-which gives 18 macros.
+The number of tag-cache ways is the package constant ``TC_WAYS``. It is 2,
+which gives 14 macros. The requirements allow 2 to 6 ways (14 to 22
+macros). Trial synthesis gave 73,415, 75,511 and 77,819 cells for 2, 4 and
+6 ways at an unchanged rate, so the smallest was taken (runs record S1).
 
 Capability format
 =================
@@ -722,7 +729,7 @@ BIST
 
 Each macro sits in a wrapper of its type that holds the BIST collar: a mux
 on address, write data, write enable and chip enable, and a comparator on
-read data with a sticky fail flop. One March C- controller runs all 18
+read data with a sticky fail flop. One March C- controller runs all 14
 macros in parallel over 256 addresses. The 64-word macros ignore addresses
 64 and up. It runs the sequence up-or-down w0, up r0 w1, up r1 w0, down r0
 w1, down r1 w0, up-or-down r0, with a solid and a checkerboard background.
@@ -819,9 +826,31 @@ Clock
 -----
 
 The clock enters at the middle of the west edge. Clock wires are estimated
-on M5. The plan clocks the DTLB, L2 TLB and tag-cache macros about 50 ps
-early, so that their inputs need fewer hold buffers. This is not yet
-achieved by the flow and stands open.
+on M5. The tree builder makes leaf clusters of at most 16 flops within
+25 um, with BUFx24 at the root and BUFx12f below it. It gives the 198 clock
+gates a branch of their own and delays the ungated registers' branch to
+match it. Four steps follow the tree, in flow/cts_post.tcl.
+
+1. The constraints are read again, because port budgets count from the
+   registers' mean clock arrival, which exists only now.
+2. If the gated registers arrive ahead of the ungated ones by more than
+   half a buffer delay, tree buffers are chained ahead of the gates'
+   branch. The gap was 1.4 ps on run C3, so none was added.
+3. Each scan chain is restitched one leaf clock net at a time (BIST and scan
+   plan, Scan).
+4. The SRAM clock pins, held off the tree while it is built, are hung on it,
+   each through its own BUFx8 fed from the tree net whose arrival puts the
+   pin nearest its target. The DTLB, L2 TLB and tag-cache macros are
+   targeted 50 ps before the registers' mean late arrival at the slow
+   corner, since their inputs have about 1 ns of setup slack and need 50 ps
+   of hold. The bitmap macros, whose read word feeds a 256:1 select, are
+   targeted at the mean.
+
+Hold is then repaired with the kit's hold cells, at a margin of 5 ps over
+the 10 ps hold uncertainty. Run C3 needed 2,926 hold cells, none of them in
+front of a macro pin alone. The early macros came 14 to 58 ps before the
+mean at the slow corner and 7 to 40 ps before it at the fast corner (runs
+record C1 to C3), so the 50 ps target is met for the DTLB of pipe 0 alone.
 
 Port budgets of the specification
 ---------------------------------
@@ -865,3 +894,9 @@ architecture plan, with the reason.
    * - The sweep's precondition forbids stores to the range until the sweep
        completes.
      - A capability stored during a sweep could lose its tag.
+   * - Two tag-cache ways (14 macros) instead of the planned four.
+     - The block was 31% over the planned cells at its first synthesis, and
+       each way costs about 1,100 cells. The rate is unchanged.
+   * - ``test_mode`` is raised only while the block is idle.
+     - With every clock gate open, a held write-back could be written into
+       two ways of a set.

@@ -318,3 +318,52 @@ overflow and 1,027,505 um of wire. The usage was 33.7% on M2, 39.2% on M3,
 fixed 172 setup endpoints (worst +2.0 ps after) and added 477 hold buffers
 (worst +5.0 ps after, the flow's margin). Detailed routing started from this
 database.
+
+T1: bench, coverage and mutants on the frozen RTL
+-------------------------------------------------
+
+Run T1 is ``make test`` on commit 677ec9e with 6 cores: lock, design, the
+twelve bench runs, coverage and mutants through ``signoff``, in 8 minutes.
+CI run P5 repeated it in a clean clone. The bench gives 2.000 operations per
+cycle on hits, an operation latency of 4 cycles, a capability-load latency
+of 4 cycles and 7,559 cycles of BIST. Coverage is 99.25% of lines (1,862 of
+1,876) and 98.34% of branches (772 of 785), with three exclusions that
+signoff/dmmu.toml gives with their reasons. The twelve runs pass with
+Verilator seeds 1 to 5, at most 8.7 s a pass.
+
+Bench finding B-2 was a bench fault: ``test=fill_stress`` raised
+``test_mode`` while the tag cache still held a write-back, and with every
+clock gate open one tag line was written into two ways. The bench now
+flushes the tag cache through the register port first. With that fix,
+mutant 29 (a bit of the tag cache's victim counter stuck at 1) survived,
+since its earlier catch had come from the same corruption. A victim-order
+step in ``test=tags`` now catches it.
+
+The mutants check passes with 29 of 30 and 18 of 20 caught. Three survive,
+and no test has been found for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 35 55
+
+   * - Mutant
+     - Change
+     - Why no test catches it
+   * - 18
+     - rtl/dmmu_op_pipe.sv:192, ``refill_fault`` stuck at 1 in pipe 0
+     - In the refill state the DTLB is never busy, so the refill ends in the
+       same cycle on either branch. Issue, idle and the miss valid are the
+       same in every cycle, and the run summaries equal the unmutated ones.
+   * - 100
+     - rtl/dmmu_tc_wb_buffer.sv:413, ``input_valid`` stuck at 0 in the
+       logic of ``empty``
+     - The input flop holds an entry for one cycle and the ready stays low
+       in the next. The control reads ``empty`` only in its drain and settle
+       states, at least 4 cycles after the write-back ready fell.
+   * - 106
+     - rtl/dmmu_tc_engine.sv:242, the sweep-lookup pick condition stuck at 1
+     - While a sweep lookup waits for its tag line, the engine keeps picking
+       it ahead of write-back grants. Every result is the same; only the
+       timing of ``l1t_wb_ready`` and ``l2_fill_hold`` moves (29,600 against
+       29,365 cycles in ``test=mixed``), which the specification does not
+       bound.

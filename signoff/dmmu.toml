@@ -5,9 +5,14 @@
 include = "signoff/dmmu.limits.toml"
 design  = "design.json"
 
+# The final database by default; -D stage=5_1_grt judges the netlist of an
+# earlier stage while routing runs.
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/results/asap7/dmmu/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/dmmu/base/6_final.odb"
+odb   = "build/flow/results/asap7/dmmu/base/$stage.odb"
 gds   = "build/flow/results/asap7/dmmu/base/6_final.gds"
 
 # ----------------------------------------------------------------------------

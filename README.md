@@ -12,52 +12,65 @@ four tags with each line fill. A sweep engine clears revoked tags. The L2's
 macro has a BIST collar, and the flops are scanned. The block is flat in ASAP7
 at 800 MHz.
 
-![Placed layout](runs/placed.png)
+![Layout after global route, run G1](runs/layout_g1.png)
 
-The design is not signed off. The RTL, the bench, the protocol models and
-the flow through placement are in place. Clock tree, routing and the whole
-sign-off run are the next work.
+The picture shows run G1: macros in blue, logic in green, flops in orange,
+clock gates in purple. The design is not signed off. The RTL is frozen at
+commit c0d9863. The flow has reached global routing with no overflow, and
+detailed routing, the GDS and the whole sign-off run are the next work.
 
 ## Targets and results
 
 The table gives each target of the requirements with the figure measured so
-far and the run that produced it. Every figure comes from run P3
-(runs/runs.rst), the CI script run in a clean clone of commit ba4f555,
-whose RTL and flow are those of this release.
+far and the run that produced it (runs/runs.rst). Runs P4, C3 and G1 are the
+flow of commit 14bc671 on the RTL of commit c0d9863. Run P5 is the CI script
+in a clean clone of commit 613b011.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, setup at SS with OCV | 1.25 ns | +123.1 ps worst slack at placement | P3 |
-| Operations on TLB hits | 2 per cycle | 2.000 | P3, bench `test=workload` |
-| Operation to address and fault | at most 5 cycles | 4 | P3, bench `test=workload` |
-| Capability-load data to result | at most 5 cycles | 4 | P3, bench `test=workload` |
-| BIST, start to done | at most 50,000 cycles | 7,559 | P3, bench `test=bist_reg` |
-| Starting utilization | 53% | 53.1% | P3 |
-| Outline | 3:2, east-west | 273.35 x 181.98 um core (1.502:1) | P3 |
-| Scan | at most 16 chains of 800 flops | 16 chains, longest 681 | P3 |
-| Cells | about 50,000 | 65,713 after synthesis, 14 macros (TC_WAYS 2) | P3 |
-| SLVT share | at most 35% of cells | 14.0% after synthesis | P3 |
-| Signal layers | M1 to M7 | no signal above M7 at placement | P3 |
-| Hold at FF, 10 ps uncertainty | met | not run | |
+| Clock, setup at SS with OCV | 1.25 ns | +62.7 ps at placement, +2.0 ps at global route (flow's estimate) | P4, G1 |
+| Hold at FF, 10 ps uncertainty | met | +5.0 ps at global route (flow's estimate, 5 ps margin) | G1 |
+| Operations on TLB hits | 2 per cycle | 2.000 | P5, bench `test=workload` |
+| Operation to address and fault | at most 5 cycles | 4 | P5 |
+| Capability-load data to result | at most 5 cycles | 4 | P5 |
+| BIST, start to done | at most 50,000 cycles | 7,559 | P5, bench `test=bist_reg` |
+| BIST reaches every macro | 14 macros (TC_WAYS 2) | all pass; a stuck bit planted in one bitmap macro sets only its fail bit | P5, `test=bist_pin` |
+| Starting utilization | 53% | 52.1% (buffers out, as the plan counts) | P4 |
+| Outline | 3:2, east-west | core 273.35 x 181.98 um (1.502:1), die 277.43 x 186.28 um | P4 |
+| Scan | at most 16 chains of 800 flops | 16 chains, longest 681, all flushed in simulation | P4, P3 netlist |
+| Cells | about 50,000 | 65,969 placed, 71,506 after the tree and global route | P4, G1 |
+| SLVT share | at most 35% of cells | 8.6% | G1 |
+| Hold buffers (DR-12) | counted | 2,926 after the tree, 477 more at global route, none at a macro pin alone | C3, G1 |
+| Signal layers | M1 to M7 | global route on M2 to M7 | G1 |
+| Coverage | 90% of lines and branches | 99.25% and 98.34% | P5 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | P5 |
 | Static IR drop | 2% per rail | not run | |
 | DRC, LVS, antennas | clean | not run | |
 
 ## Use
 
 The tools come with the machine: the `signoff` command (the project's
-sign-off, which this project needs), Verilator, Yosys, OpenROAD with
-OpenROAD-flow-scripts in `$FLOW_HOME`, and Python 3. `make model` also needs
-Debian's `rumur`.
+sign-off, which this project needs), Verilator, Icarus Verilog, Yosys,
+OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout and Python 3.
+`make model` also needs Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command: lock, design and the twelve bench runs through `signoff`. |
-| `make mutants` | Mutation testing through `signoff`. |
+| `make test` | The test command: lock, design, the twelve bench runs, mutants and coverage through `signoff`. |
 | `make cases` | Regenerates tests/cases from the reference model. |
 | `make model` | Runs the Murphi protocol models (outside CI). |
 | `make place` | Synthesis, scan swap, floorplan, power grid and placement. |
+| `make cts`, `make grt`, `make route`, `make final` | Clock tree, global route, detailed route and the final database with its GDS. |
 | `make early` | `signoff run --early` on the placed database. |
 | `make ci` | What CI runs: `make test`, the flow through placement, `make early` and the floorplan check. |
+| `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF, SDC and pin order in build/handoff. |
+| `make signoff` | The whole sign-off run, then the project's checks (`make project-checks`). |
+| `make check-floorplan`, `vt-mix`, `clock-check` | The project's checks of the floorplan and scan targets, the Vt mix, and clock skew and macro clock offsets per corner. |
+| `make scan-flush`, `scan-flush-final`, `reset-x` | Scan shift through every chain of a gate-level netlist, and the four-state run in which no control output is unknown after reset. |
+| `make check-faults` | Each project check on a doctored database, which it must fail. |
+
+The `signoff` command judges the design. The project's own checks cover only
+the targets that it does not measure.
 
 ## Layout of the repository
 
@@ -66,37 +79,37 @@ Debian's `rumur`.
 | rtl/ | SystemVerilog, one module per file. |
 | tb/ | The self-checking bench and the macro models. |
 | model/ | The reference model, the vector generator and the Murphi models. |
-| tests/cases/ | Vectors generated by model/gen_cases.py. |
+| tests/ | Vectors generated by model/gen_cases.py (cases/), and the scan-flush and reset benches. |
 | constraints/ | One SDC per mode: func, bist and shift. |
 | flow/ | Flow settings and Tcl hooks, driven by make. |
 | signoff/ | Sign-off configuration and the locked limits. |
-| scripts/ | The project's own checks. |
+| scripts/ | The project's own checks and picture scripts. |
 | doc/ | Specification, interface, design review, BIST and scan plan. |
 | runs/ | Run records and report excerpts. |
 
 ## Status
 
-Closed: full-size RTL of every unit, the twelve-run bench with the
-reference model's vectors, the mutants check (28 of 30 and 17 of 20 caught
-at commit ba4f555), two Murphi models,
-constraints for the func, bist and shift modes, and placement at 53% with
-positive setup slack.
+Closed: full-size RTL of every unit, frozen at commit c0d9863; the twelve-run
+bench with the reference model's vectors; coverage and mutants in CI; two
+Murphi models; constraints for the func, bist and shift modes; placement,
+clock tree and global route with positive setup and hold slack by the flow's
+estimate; the project's checks of utilization, Vt mix, scan chains, clock
+skew, scan flush and reset, each seen to fail on a doctored input.
 
-Open, each with its reason in doc/design_review.rst:
+Open, each with its reason in doc/design_review.rst or runs/runs.rst:
 
-- The bench run `test=fill_stress` stops on a tag-cache assertion with
-  Verilator's seed 2 (B-2). Seeds 1 and 3 pass, and sign-off runs seed 1.
-- A refill with a pinned victim could be held off by a stream of
-  write-backs (B-3, found by reading).
-- The 50 ps early clock of the DTLB, L2 TLB and tag-cache macros (DR-12) is
-  not achieved.
-- Clock tree, routing, hold, power, IR drop, DRC and LVS have not run.
-- Coverage has not been measured.
-- Five mutants survived at commit ba4f555 and need better tests: an inverted
-  select in the return path's decompressor (top bits, which that path does
-  not use), the walker-fault refill of pipe 0 stuck at 1, the control's
-  SEQ_ACT match stuck at 1 for the tag-cache flush, the write-back buffer's
-  input-valid term of its empty flag, and the sweep-lookup pick condition in
-  the tag-cache engine.
-- The flow's stage keys saw changed inputs after a `git pull` that touched
-  no flow input, and synthesized again. The cause is not found.
+- Detailed routing, the GDS, the hand-off views and the whole sign-off run
+  have not finished. The first detailed route (run R1) ended its first pass
+  with 34,158 violations after 66 minutes on 8 threads.
+- Register clock skew is 112.5 ps at the slow corner and 94.4 ps at the fast
+  one (placement parasitics, run C3), against the clock check's 60 ps.
+- The early SRAM clocks (DR-12) reach 14 to 58 ps before the registers' mean
+  at the slow corner and 7 to 40 ps at the fast one, against 50 ps. The L2
+  TLB ways, whose nearby tree nets arrive late, miss most.
+- Three mutants survive: the pipe's walker-fault refill stuck at 1 and the
+  write-back buffer's input-valid term of its empty flag change no output
+  by the reasoning in runs/runs.rst, and the tag-cache engine's sweep-lookup
+  pick condition changes only the timing of `l1t_wb_ready` and
+  `l2_fill_hold`. No test catches them.
+- B-3 (a refill held off by a pinned victim) is fixed by reading only; no
+  run shows the case.

@@ -117,7 +117,11 @@ model or implementation run that covers the case.
      - low
      - Clock the DTLB, L2 TLB and tag-cache macros about 50 ps early and
        size the channels with the rest.
-     - Hold-buffer count after clock-tree synthesis and routing.
+     - Runs C1 to C3 and G1: 2,926 hold cells after the tree and 477 more
+       at global route, none in front of a macro pin alone, against 13,378
+       buffers and an unfinished repair without the early clocks and the
+       scan restitch. The macros reach 14 to 58 ps early at the slow
+       corner. The count after detailed routing is open.
    * - DR-13
      - M6 and M8 both run horizontally, so the M8/M9 mesh did not reach the
        lower straps.

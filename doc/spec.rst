@@ -168,6 +168,12 @@ carry it as a 129-bit vector whose fields are given in the next table.
      - tag
      - Set for a valid capability.
 
+The operation pipes read the tag, permission bits 0 to 3, the seal, E, B, T
+and address bits 63:11 of an operation's capability. Address bits 10:0 never
+change the bounds, since only bits 13:11 of the shifted address enter the
+correction and the bits below e+14 are cleared, and the reserved bits are
+not used for access. The capability-load path passes all 129 bits through.
+
 Decompression
 -------------
 

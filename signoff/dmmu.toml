@@ -77,6 +77,32 @@ driver     = "BUFx4_ASAP7_75t_L"
 load_ff    = 4
 
 # ----------------------------------------------------------------------------
+# Inputs that the function never reads
+# ----------------------------------------------------------------------------
+# An operation's capability: the decompression compares only bits 13:11 of
+# the address field shifted by the exponent, so address bits 10:0 never
+# matter, and the four reserved permission bits (106:103) and the reserved
+# field (127:107) are not used for access. The return path passes them
+# through from cld to res.
+[[allow]]
+what   = "unread_input"
+names  = [
+          "agu0_cap[0]", "agu0_cap[1]", "agu0_cap[2]", "agu0_cap[3]", "agu0_cap[4]", "agu0_cap[5]",
+          "agu0_cap[6]", "agu0_cap[7]", "agu0_cap[8]", "agu0_cap[9]", "agu0_cap[10]", "agu0_cap[103]",
+          "agu0_cap[104]", "agu0_cap[105]", "agu0_cap[106]", "agu0_cap[107]", "agu0_cap[108]", "agu0_cap[109]",
+          "agu0_cap[110]", "agu0_cap[111]", "agu0_cap[112]", "agu0_cap[113]", "agu0_cap[114]", "agu0_cap[115]",
+          "agu0_cap[116]", "agu0_cap[117]", "agu0_cap[118]", "agu0_cap[119]", "agu0_cap[120]", "agu0_cap[121]",
+          "agu0_cap[122]", "agu0_cap[123]", "agu0_cap[124]", "agu0_cap[125]", "agu0_cap[126]", "agu0_cap[127]",
+          "agu1_cap[0]", "agu1_cap[1]", "agu1_cap[2]", "agu1_cap[3]", "agu1_cap[4]", "agu1_cap[5]",
+          "agu1_cap[6]", "agu1_cap[7]", "agu1_cap[8]", "agu1_cap[9]", "agu1_cap[10]", "agu1_cap[103]",
+          "agu1_cap[104]", "agu1_cap[105]", "agu1_cap[106]", "agu1_cap[107]", "agu1_cap[108]", "agu1_cap[109]",
+          "agu1_cap[110]", "agu1_cap[111]", "agu1_cap[112]", "agu1_cap[113]", "agu1_cap[114]", "agu1_cap[115]",
+          "agu1_cap[116]", "agu1_cap[117]", "agu1_cap[118]", "agu1_cap[119]", "agu1_cap[120]", "agu1_cap[121]",
+          "agu1_cap[122]", "agu1_cap[123]", "agu1_cap[124]", "agu1_cap[125]", "agu1_cap[126]", "agu1_cap[127]"
+         ]
+reason = "capability bits that no access check reads: address bits 10:0, reserved permissions 106:103, reserved 127:107 (specification, Capability format)"
+
+# ----------------------------------------------------------------------------
 # Coverage: code that no input reaches
 # ----------------------------------------------------------------------------
 [[coverage.exclude]]

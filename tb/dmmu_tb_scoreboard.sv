@@ -273,7 +273,7 @@ module dmmu_tb_scoreboard
       if (reset_acted && !l2_fill_hold) begin
         check_fail("l2_fill_hold low during reset");
       end
-      if (reg_ack) begin
+      if (reset_acted && reg_ack) begin
         check_fail("reg_ack during reset");
       end
       if (fbi_valid) begin
@@ -351,7 +351,8 @@ module dmmu_tb_scoreboard
     hold_history <= {hold_history[L2_STOP_CYCLES-2:0], l2_fill_hold};
 
     // Register port: one acknowledge pulse per request
-    if (reg_ack && !reg_req_seen) begin
+    // Outputs are judged from the first edge with rst_n low on
+    if (reg_ack && !reg_req_seen && (rst_n || reset_acted)) begin
       check_fail("reg_ack without a request");
     end
     if (reg_ack && reg_ack_seen) begin

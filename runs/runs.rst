@@ -367,3 +367,33 @@ and no test has been found for them.
        timing of ``l1t_wb_ready`` and ``l2_fill_hold`` moves (29,600 against
        29,365 cycles in ``test=mixed``), which the specification does not
        bound.
+
+L1: netlist checks on the globally routed database
+--------------------------------------------------
+
+Run L1 is ``signoff run signoff/dmmu.toml -D stage=5_1_grt`` with the
+function and logic checks that need no wiring: size, structure, equiv, rtl,
+crossings and gatesim, on run G1's database. signoff writes the netlist from
+the database itself, so the scan flops, the clock tree, the hold cells and
+the repair buffers are all in it. Its lines are in runs/l1_logic.txt.
+
+The first pass (commit b4cfe6d) proved the netlist equal to the synthesized
+one (equiv, 112 s) and to the RTL (rtl, 1,400 s), and found every crossing
+listed (crossings). It failed two checks::
+
+    fail unread_input: 72 unread inputs not listed under [[allow]] what = "unread_input": agu0_cap[0], ...
+    fail synth/test=workload: fails from seed2, ones: ... CHECK FAILED cycle 0: reg_ack during reset
+
+The 72 inputs are the bits of each AGU operation's capability that no check
+reads: address bits 10:0 and the reserved bits 127:103. They are listed under
+``[[allow]]`` with that reason, and the specification states them. The
+gate-level runs failed at cycle 0 on both netlists, from random and all-ones
+starts, because the bench judged ``reg_ack`` before the first clock edge had
+applied the reset. The bench now judges outputs from the first edge with
+``rst_n`` low, as it already did for the readies and valids. With both
+changes (commit 1286c85) structure passes 7 of 7 items and gatesim 24 of 24,
+the twelve runs on the synthesized and on G1's netlist, each from three
+random starts and from all ones.
+
+Not run in L1: timing, power, IR drop, routing, DRC and LVS, which need the
+routed database.

@@ -44,6 +44,9 @@ in a clean clone of commit 613b011.
 | Signal layers | M1 to M7 | global route on M2 to M7 | G1 |
 | Coverage | 90% of lines and branches | 99.25% and 98.34% | P5 |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | P5 |
+| Netlist against RTL and synthesis | proved equal | equiv and rtl pass on the globally routed netlist | L1 |
+| Gate-level simulation | every run, random and all-ones starts | 24 of 24 pass | L1 |
+| Structure and crossings | clean | pass, 72 unread capability bits listed with their reason | L1 |
 | Static IR drop | 2% per rail | not run | |
 | DRC, LVS, antennas | clean | not run | |
 

@@ -319,6 +319,14 @@ fixed 172 setup endpoints (worst +2.0 ps after) and added 477 hold buffers
 (worst +5.0 ps after, the flow's margin). Detailed routing started from this
 database.
 
+The clock check with global-route parasitics (``make clock-check`` with
+``DMMU_PARASITICS=global_routing``) reads a register skew of 138.3 ps at the
+slow corner (327.4 to 465.7 ps, mean 381.6 ps) and 114.4 ps at the fast one,
+against 112.5 and 94.4 ps with placement parasitics on C3. At the slow corner
+only one L2 TLB way misses its window (-15.1 ps), and at the fast corner six
+macros do (the four L2 TLB ways, one DTLB macro of pipe 1 and one tag-cache
+tag macro, between -9.2 and -19.9 ps).
+
 T1: bench, coverage and mutants on the frozen RTL
 -------------------------------------------------
 
@@ -397,3 +405,21 @@ random starts and from all ones.
 
 Not run in L1: timing, power, IR drop, routing, DRC and LVS, which need the
 routed database.
+
+R1: detailed route, first attempt
+---------------------------------
+
+Run R1 is ``make route`` on G1 with 8 threads, started at 22:49 beside CI run
+P5. Its first pass took 66 minutes and 30.7 GB and left 34,158 violations,
+most of them on M2 and M3::
+
+    [INFO DRT-0199]   Number of violations = 34158.
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    EOL                  0      0   2118      0    458      0    177      0     25      0      1      0      0
+    Metal Spacing       91      0    914      0   2006      0    449      0    122      0      5      0      2
+    Short                0      1   3218    127    915     22    424     42    203      9     83      0      2
+    eolKeepOut           0      0  11034      0   1428      0    836      0    105      0     45      0      0
+
+The second pass stood at 18,924 violations at 70%, about an hour in. The run
+had not ended when these records were written, so the routed database, the
+GDS, the hand-off views and the sign-off run on them are not yet made.

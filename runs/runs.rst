@@ -420,6 +420,24 @@ most of them on M2 and M3::
     Short                0      1   3218    127    915     22    424     42    203      9     83      0      2
     eolKeepOut           0      0  11034      0   1428      0    836      0    105      0     45      0      0
 
-The second pass stood at 18,924 violations at 70%, about an hour in. The run
-had not ended when these records were written, so the routed database, the
-GDS, the hand-off views and the sign-off run on them are not yet made.
+The second pass ended at 01:30 with 6,048 violations after 85 minutes, and
+the third pass covered 10% in its first 10 minutes. At that pace the route
+could not end within the working session, and the run was stopped during
+its third pass, with no routed database. The GDS, the hand-off views and the sign-off run on them
+are not yet made.
+
+Every pass so far has routed the whole die, and most markers are end-of-line
+keep-outs and shorts on M2 and M3, where global route used 33.7% and 39.2%
+of the tracks against under 26% above. The next attempt will lower the
+demand there before detailed routing: global-route layer adjustments that
+move wires from M2 and M3 to M4 to M6, and cell padding where the hold
+cells and the scan restitch crowd the rows, judged at global route by the
+same marker classes.
+
+The clock skew of G1 has one clear cause. The level-4 buffer
+``clknet_4_5__leaf_clk_regs`` stands at (92.1, 140.4) um, in the DTLB column,
+and drives leaf buffers at the north-west corner 100 to 120 um away. Those
+seven leaves hold about 100 ungated flops of pipe 0, among them the
+``l1a0`` output flops, and arrive about 65 ps after the registers' mean at
+the slow corner. The tree's branch points need to follow the front ends
+rather than the macro columns.

@@ -102,10 +102,15 @@ skew, scan flush and reset, each seen to fail on a doctored input.
 Open, each with its reason in doc/design_review.rst or runs/runs.rst:
 
 - Detailed routing, the GDS, the hand-off views and the whole sign-off run
-  have not finished. The first detailed route (run R1) ended its first pass
-  with 34,158 violations after 66 minutes on 8 threads.
-- Register clock skew is 112.5 ps at the slow corner and 94.4 ps at the fast
-  one (placement parasitics, run C3), against the clock check's 60 ps.
+  are not done. The first detailed route (run R1) left 34,158 violations
+  after its first pass (66 minutes on 8 threads) and 6,048 after its second
+  (85 minutes), and was stopped in its third. Most markers lie on M2 and
+  M3, which global route filled most.
+- Register clock skew is 138.3 ps at the slow corner and 114.4 ps at the
+  fast one (global-route parasitics, run G1), against the clock check's
+  60 ps. The latest registers, pipe 0's front end with the `l1a0` output
+  flops, hang on leaves fed from a branch buffer 100 to 120 um away in the
+  DTLB column.
 - The early SRAM clocks (DR-12) reach 14 to 58 ps before the registers' mean
   at the slow corner and 7 to 40 ps at the fast one, against 50 ps. The L2
   TLB ways, whose nearby tree nets arrive late, miss most.

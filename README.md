@@ -121,3 +121,8 @@ Open, each with its reason in doc/design_review.rst or runs/runs.rst:
   `l2_fill_hold`. No test catches them.
 - B-3 (a refill held off by a pinned victim) is fixed by reading only; no
   run shows the case.
+- The flow's stage keys once saw changed inputs after a `git pull` that
+  touched no flow input, and synthesized again. It has not recurred, and
+  the cause is not found. The keys count every setting that ORFS gives a
+  stage, so a setting of a later stage that ORFS also lists for an earlier
+  one (HOLD_SLACK_MARGIN for the floorplan) reruns from there.

@@ -429,10 +429,12 @@ are not yet made.
 Every pass so far has routed the whole die, and most markers are end-of-line
 keep-outs and shorts on M2 and M3, where global route used 33.7% and 39.2%
 of the tracks against under 26% above. The next attempt will lower the
-demand there before detailed routing: global-route layer adjustments that
-move wires from M2 and M3 to M4 to M6, and cell padding where the hold
-cells and the scan restitch crowd the rows, judged at global route by the
-same marker classes.
+demand there before detailed routing. A trial global route of C3's database,
+with layer adjustments of 0.45 on M2, 0.35 on M3, 0.15 on M4 and M5 and 0.10
+on M6 and M7 in place of the platform's 0.25 on every layer, had no overflow
+and cut the demand on M2 from 305,146 to 235,335 and on M3 from 465,432 to
+392,612 tracks, with 1.9% less wire (1,008,003 um). Whether that shortens
+detailed routing is not yet known.
 
 The clock skew of G1 has one clear cause. The level-4 buffer
 ``clknet_4_5__leaf_clk_regs`` stands at (92.1, 140.4) um, in the DTLB column,

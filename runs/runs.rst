@@ -332,7 +332,9 @@ T1: bench, coverage and mutants on the frozen RTL
 
 Run T1 is ``make test`` on commit 677ec9e with 6 cores: lock, design, the
 twelve bench runs, coverage and mutants through ``signoff``, in 8 minutes.
-CI run P5 repeated it in a clean clone. The bench gives 2.000 operations per
+CI run P5 repeated it in a clean clone. CI run P6, the same script in a
+clean clone of commit a51fc9c with the bench fix of run L1, passed in 46.7
+minutes beside the detailed route. The bench gives 2.000 operations per
 cycle on hits, an operation latency of 4 cycles, a capability-load latency
 of 4 cycles and 7,559 cycles of BIST. Coverage is 99.25% of lines (1,862 of
 1,876) and 98.34% of branches (772 of 785), with three exclusions that

@@ -174,6 +174,26 @@ clock-check:
 	done; \
 	exit $$status
 
+# Worst setup and hold paths in each mode at each corner, one session each.
+# The final database is read with its extracted SPEF.
+PATHS_ODB     ?= $(FLOW_OUT)/6_final.odb
+PATHS_SPEF    ?= $(if $(filter %/6_final.odb,$(PATHS_ODB)),$(FLOW_OUT)/6_final.spef)
+PATHS_WORK    := $(CHECK_WORK)/paths
+PATHS_MODES   ?= func bist shift
+PATHS_CORNERS ?= slow fast
+
+.PHONY: timing-paths
+timing-paths:
+	@mkdir -p $(PATHS_WORK)
+	for mode in $(PATHS_MODES); do \
+	  for corner in $(PATHS_CORNERS); do \
+	    DMMU_ODB=$(PATHS_ODB) DMMU_SPEF=$(PATHS_SPEF) DMMU_MODE_SDC=$(abspath constraints)/dmmu_$$mode.sdc \
+	      DMMU_REPORT=$(PATHS_WORK)/$${mode}_$$corner.rpt \
+	      $(ORFS) WORK_HOME=$(PATHS_WORK)/work CORNERS=$$corner RUN_SCRIPT=$(abspath scripts/report_paths.tcl) \
+	      RUN_LOG_NAME_STEM=paths_$${mode}_$$corner run || exit 1; \
+	  done; \
+	done
+
 # ----------------------------------------------------------------------------
 # Each project check on a doctored copy of a database
 # ----------------------------------------------------------------------------

@@ -7,6 +7,7 @@
 # fast corner too. DMMU_ODB, DMMU_SPEF, DMMU_SDC and DMMU_HANDOFF name the
 # database, its parasitics, the constraints and the output folder.
 
+source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 set corner $::env(CORNERS)

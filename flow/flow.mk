@@ -110,7 +110,7 @@ $(FLOW_KEYS)/route.done: $(FLOW_KEYS)/route.key
 	touch $@
 
 $(FLOW_KEYS)/final.done: $(FLOW_KEYS)/final.key
-	$(ORFS) do-finish
+	$(ORFS) do-finish do-gds
 	touch $@
 
 # ----------------------------------------------------------------------------
@@ -193,6 +193,13 @@ timing-paths:
 	      RUN_LOG_NAME_STEM=paths_$${mode}_$$corner run || exit 1; \
 	  done; \
 	done
+
+# Picture of the routed GDS, for the run records
+.PHONY: picture
+picture:
+	@mkdir -p $(CHECK_WORK)
+	klayout -zz -r scripts/gds_picture.py -rd gds=$(FLOW_OUT)/6_final.gds \
+	  -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd png=$(CHECK_WORK)/layout_final.png -rd width=800
 
 # ----------------------------------------------------------------------------
 # Each project check on a doctored copy of a database

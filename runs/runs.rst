@@ -90,6 +90,15 @@ own repair figures stand where no separate report was made.
      - 0
      - not run
      - 71,506 cells, 477 more hold buffers, 1,027,505 um of wire
+   * - G2
+     - commit c0d9863 (C3), flow of 02bcf59
+     - global route
+     - +2.6
+     - 0
+     - +5.0 (fast)
+     - 0
+     - not run
+     - 447 more hold buffers, 1,008,003 um of wire
 
 Records
 =======
@@ -445,3 +454,104 @@ seven leaves hold about 100 ungated flops of pipe 0, among them the
 ``l1a0`` output flops, and arrive about 65 ps after the registers' mean at
 the slow corner. The tree's branch points need to follow the front ends
 rather than the macro columns.
+
+G2 and R2: global route with layer adjustments, and a second stopped route
+--------------------------------------------------------------------------
+
+Run G2 is ``make grt`` on C3 with the layer adjustments of flow/grt_layers.tcl
+(0.45 on M2, 0.35 on M3, 0.15 on M4 and M5, 0.10 on M6 and M7), set before
+global routing so that the placer does not read them. It took 21 minutes on
+8 threads. Global routing ended with no overflow::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              649338        235335           36.24%             0 /  0 /  0
+    M3              989880        392612           39.66%             0 /  0 /  0
+    M4             1022495        271784           26.58%             0 /  0 /  0
+    M5             1214444        296272           24.40%             0 /  0 /  0
+    M6             1150220        208815           18.15%             0 /  0 /  0
+    M7             1179950         92524            7.84%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1008003 um
+
+The repair after it brought setup from -28.3 ps to +2.6 ps with six
+buffers and one resize, and hold to the flow's 5 ps margin with 447 hold
+buffers.
+
+Run R2 is ``make route`` on G2 with 8 threads. The first pass took 63
+minutes and left 27,338 violations, 20% fewer than R1's 34,158::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0      0    359      0    390      0     42      0      9      0
+    EOL                  0      0   1377      0    218      0    153      0     18      0      8      0      0
+    Metal Spacing      104      0    582      0   1514      0    569      0    134      0     37      0      2
+    Recheck             24      0   4328      0   2843      0    797      0    202      0     17      0      4
+    Short                0      2   1904     76    505     20    589     54    367      4     80      2      0
+    eolKeepOut           0      0   8394      0    742      0    720      0    121      0     27      0      0
+
+End-of-line keep-outs on M2 are still the largest group. At R1's pace the
+later passes would have taken about 90 minutes each, so the route could not
+end within the working session. R2 was stopped in its second pass, and run
+R3 took its place.
+
+
+K1: clock branches moved to better taps, on copies of P4
+--------------------------------------------------------
+
+Run K1 is a study of the register skew on copies of P4's placement, with
+ORFS's ``do-cts`` and ``do-5_1_grt`` called directly on one to three
+threads. Its first trial reproduced C3 exactly (same database digest). The
+figures come from scripts/check_clock_tree.tcl, one corner per session.
+
+C3's arrivals show two causes of about equal size. In the ungated tree,
+every level-4 buffer of the west half stands in the DTLB column, and four of
+them drive leaves 50 to 124 um away, which arrive 14 to 63 ps after the
+mean. On the gated side, the tree builder balances the 198 clock-gate
+subtrees with whole BUFx24 delay buffers and misses by up to 50 ps either
+way: u_ret1's tag-line gates are up to 50 ps late, and the tag-cache
+decision gate's 101 flops 46 ps early. The gated side alone spans 100 ps,
+so moving the north-west branch alone cannot reach 60 ps.
+
+``-balance_levels`` changed nothing (CTS-0132: the option is obsolete, and
+the database was identical). The step that worked, flow/cts_branches.tcl,
+runs after the scan restitch and before the SRAM taps. It moves the three
+flops that hang on level-4 nets to the nearest leaf net, moves a late
+branch buffer whose loads lie over 40 um away to their centroid, and in four
+rounds hangs each branch (a clock gate, or a buffer that drives only leaf
+buffers) that lies over 15 ps from the mean on the tree net within 40 um,
+with up to three delay buffers, that brings its registers nearest the mean.
+The next table compares it with C3, with the layer adjustments of G2 at
+global route.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure
+     - C3
+     - K1, last trial
+   * - Register skew, placement parasitics, SS / FF
+     - 112.5 / 94.4 ps
+     - 57.4 / 45.0 ps
+   * - Register skew, global-route parasitics, SS / FF
+     - 113.0 / 94.0 ps
+     - 62.4 / 52.5 ps
+   * - Hold cells after the tree
+     - 2,926
+     - 2,593
+   * - Hold buffers added at global route
+     - 447
+     - 610
+   * - Setup slack after global-route repair (flow's figure)
+     - +2.6 ps
+     - +10.7 ps
+   * - Macro clock windows missed at global route, SS / FF
+     - 1 / 7
+     - 0 / 5
+
+At global route the slow corner still misses the project check's 60 ps by
+2.4 ps. Its late end is one tag-line gate of u_ret0 (14 flops, +37 ps),
+whose last move the step does not measure again. The L2 TLB ways still
+arrive too close to the mean at the fast corner (-7 to -19 ps against
+-50 +- 30 ps). The rise in hold buffers at global route is not traced. The
+step's settings are the first that worked, not tuned values. K1 ran no
+detailed route and no sign-off. The step joins the flow after this
+session's routed database (run R3), which was built without it.

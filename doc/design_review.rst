@@ -49,7 +49,9 @@ model or implementation run that covers the case.
      - The region is a naturally aligned power of two, so its check is an
        equality compare. The line-tag compare moves into R3's cycle beside
        the macro read. Latency stays 4.
-     - Placed timing at SS.
+     - Placed timing at SS. In the sign-off run on the routed database
+       (run S1) the worst R2 path (u_ret0.r2_base) misses setup by 54.6 ps,
+       of which 104 ps is clock skew between its launch and capture flops.
    * - DR-04
      - A tag write-back held behind fills lost the race with a refetch of
        the same line, and the L1 got a stale set tag.
@@ -121,13 +123,17 @@ model or implementation run that covers the case.
        at global route, none in front of a macro pin alone, against 13,378
        buffers and an unfinished repair without the early clocks and the
        scan restitch. The macros reach 14 to 58 ps early at the slow
-       corner. The count after detailed routing is open.
+       corner. Run G2, with the layer adjustments, added 447 at global
+       route, and detailed routing adds none. On the routed database the
+       L2 TLB macros clock only 13 to 16 ps early at SS (make clock-check
+       on run F1).
    * - DR-13
      - M6 and M8 both run horizontally, so the M8/M9 mesh did not reach the
        lower straps.
      - low
      - Sparse M7 straps.
-     - Power grid check and static IR drop in the sign-off run.
+     - Power grid check and static IR drop in the sign-off run: grid passes,
+       and the drop is 1.31% on VDD and 1.51% on VSS against 2% (run S1).
 
 Second review
 =============

@@ -109,6 +109,14 @@ export HOLD_SLACK_MARGIN      = 5
 export PRE_GLOBAL_ROUTE_TCL = $(DMMU_FLOW)/grt_layers.tcl
 
 # ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+# Two passes (0 and 1) take about two hours on 11 threads and leave about
+# 4,500 markers. The passes that clear them take about 90 minutes each at
+# this congestion, so they are left for an ECO round on the routed database.
+export DETAILED_ROUTE_END_ITERATION = 1
+
+# ----------------------------------------------------------------------------
 # Final report
 # ----------------------------------------------------------------------------
 export GDS_ALLOW_EMPTY = fakeram.*

@@ -99,6 +99,15 @@ own repair figures stand where no separate report was made.
      - 0
      - not run
      - 447 more hold buffers, 1,008,003 um of wire
+   * - R3, F1
+     - commit c0d9863 (G2), flow of 0d6bcf7
+     - detailed route (two passes), final, GDS
+     - -54.6 (sign-off, S1)
+     - -307.5 (flow's extraction)
+     - -17.9 (fast, sign-off)
+     - 0
+     - 3,843 router markers, 154 DRC markers
+     - 71,454 cells, 10,390.6 um2 of cells, 55.7% with macros, 866,421 um of wire
 
 Records
 =======
@@ -555,3 +564,123 @@ arrive too close to the mean at the fast corner (-7 to -19 ps against
 step's settings are the first that worked, not tuned values. K1 ran no
 detailed route and no sign-off. The step joins the flow after this
 session's routed database (run R3), which was built without it.
+
+R3: detailed route in two passes
+--------------------------------
+
+Run R3 is ``make route NUM_CORES=11 FLOW_ARGS="DETAILED_ROUTE_END_ITERATION=1"``
+on G2, on the flow of commit 02bcf59. The setting ends the router after its
+second pass (passes 0 and 1), so that the GDS and the whole sign-off run
+could be made within the working session. The passes that would clear the
+remaining markers were not run. The stage took 112 minutes on 11 threads
+and 35.2 GB at its peak: 4 minutes of pin access, 45 minutes for the first
+pass (27,338 violations, the same count as R2 on 8 threads) and 67 minutes
+for the second::
+
+    [INFO DRT-0199]   Number of violations = 4523.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     V6
+    Corner Spacing       0      1      0      0      0      0      0      0      0      0
+    CutSpcTbl            0      0      0      0    133      0     49      0     13      1
+    EOL                  0    317      0     55      0     49      0      6      0      0
+    Metal Spacing       71     93      0    639      0     81      0     12      0      0
+    Recheck             13    340      0    207      0     17      0      0      0      0
+    Short                0    182      1    119      1     62      0      3      0      0
+    eolKeepOut           0   1614      0    195      0    222      0     27      0      0
+
+The routed wire is 866,421 um with 877,137 vias, and check_antennas found
+no violation. Of the 4,523 markers, 367 are shorts, and 2,011 lie on M2.
+The route key counts the setting, so ``make final`` rebuilds this database
+only with the same ``FLOW_ARGS``; a first ``make final`` without it started
+the route again and was stopped within a minute.
+
+F1 and S1: the final database, the GDS and the whole sign-off run
+-----------------------------------------------------------------
+
+Run F1 is ``make final`` on R3 (flow of commit 0d6bcf7): density fill,
+extraction to 6_final.spef, the flow's own IR analysis, and the GDS merged
+by KLayout (119 MB), in 9 minutes. The flow's analysis read a worst drop of
+7.3 mV on VDD and 7.4 mV on VSS. ``make handoff`` then wrote the LEF, the
+Liberty of each corner (one corner per session), the netlist, the SPEF, the
+SDCs and the pin order. ``make picture`` drew runs/layout_r3.png from the
+GDS (M4 blue, M5 red, M6 green, M7 orange).
+
+Run S1 is ``signoff run signoff/dmmu.toml -j 11 --record`` on F1, from 06:46
+to 07:35 (runs/s1_signoff.txt, runs/s1_figures.txt, runs/signoff.csv). It
+ended SIGNOFF FAIL with 22 checks passed and six failed. The worst slacks by
+mode and corner are in the next table (ns).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - func
+     - -0.0546
+     - +0.1694
+     - +0.2753
+     - -0.0049
+     - -0.0086
+     - -0.0179
+   * - bist
+     - -0.0546
+     - +0.1694
+     - +0.2753
+     - -0.0049
+     - -0.0086
+     - -0.0179
+   * - shift
+     - +5.2471
+     - n/a
+     - +5.5277
+     - -0.0049
+     - -0.0086
+     - -0.0179
+
+The failures fall into three classes.
+
+* Layout, from the two-pass route: routing (3,843 markers, 338 shorts),
+  drc (154 markers in 9 rules on 107 of 532 windows, against 55,049 markers
+  in rules that stock blocks also break) and lvs (185 shorts between nets).
+* Timing: setup at SS (-54.6 ps, 8 endpoints of u_ret0.r2_base) and hold at
+  every corner (-17.9 ps at FF on 39 endpoints, scan links and input
+  ports). The worst setup path launches from u_ret0.u_refill.busy on the
+  ungated tree at 428 ps and is captured behind u_ret0's base clock gate at
+  324 ps, so the register skew costs it 104 ps. The flow's own extraction
+  (runs/s1_paths.txt) gives the same -54.6 ps and -17.9 ps.
+* Clocks and electrical: 43 register clock pins of u_control.u_regs reach
+  104.4 ps of slew at TT against 60 ps; 15 data pins exceed 0.32 ns at SS
+  (worst 0.406 ns); nine scan ports have no port buffer, because the scan
+  step adds them after ORFS buffers the ports.
+
+Every registered port lies within 50.2 ps of the mean clock arrival at each
+corner, against the 62.5 ps that the clocks check allows, so the port skew
+items pass. Static IR drop is 1.31% on VDD and 1.51% on VSS against 2%
+(DR-13), power on the workload 72.3 mW at TT (59.1 mW of it the macros'
+assumed power), the core's utilization with macros 55.7%, and 8.6% of the
+cells are SLVT. Bench, coverage, mutants, gatesim on both netlists, equiv,
+rtl, structure, crossings, placement, macros, grid, power, ir, corners,
+parasitics, sdc, constrained, exceptions and goals pass. Each failing item
+stands in signoff/pending with its reason.
+
+The project's checks on F1 (runs/s1_project_checks.txt): the Vt mix, the
+floorplan and scan check, the four-state reset run and the scan flush pass.
+The clock check fails with a register skew of 101.5 ps at SS and 81.3 ps at
+FF from extracted parasitics, and the L2 TLB macros arrive 13 to 16 ps
+before the mean at SS against their -50 +- 30 ps window.
+
+After S1, setting DETAILED_ROUTE_END_ITERATION in flow/config.mk changed the
+digest of that file, which every stage key counts, and ``make`` started
+synthesis and the floorplan again. Both ended with outputs of the same size
+as before, and the run was stopped in placement. The keys were then written
+again from the existing results by flow/stamp.tcl, stage by stage, with no
+stage run. Synthesis rewrote 1_2_yosys.v at 06:56, while S1 was running, so
+S1's checks of the synthesized netlist may have read either copy. Whether
+the two copies are the same was not checked beyond their size. A second
+whole run, S2, with the pending list in place, read the rewritten copy.
+

@@ -23,19 +23,24 @@ view.load_layout(gds, True)
 view.load_layer_props(lyp)
 view.max_hier()
 
-# Fill and the lowest layers hide the routing at this scale, so only the
-# routing layers from M2 up and the macro outlines are drawn.
-shown = ("M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9")
+# Fill, the lowest layers and the M8/M9 power mesh hide the signal routing
+# at this scale, so only M4 to M7 are drawn, solid.
+colors = {"M4": 0x3060c0, "M5": 0xc03030, "M6": 0x30a040, "M7": 0xd08000}
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
     words = properties.name.split()
-    properties.visible = len(words) >= 5 and words[3] in shown and words[4] == "drawing"
+    properties.visible = len(words) >= 5 and words[3] in colors and words[4] == "drawing"
+    if properties.visible:
+        properties.fill_color = colors[words[3]]
+        properties.frame_color = colors[words[3]]
+        properties.dither_pattern = 0
     view.set_layer_properties(layer, properties)
     layer.next()
 
-view.zoom_fit()
-box = view.box()
+# The die's own box, without the view's margins
+box = view.cellview(0).layout().top_cell().dbbox()
+view.zoom_box(box)
 height = int(width * box.height() / box.width())
 view.save_image(png, width, height)
 print(f"gds_picture: {png}, {width} x {height} pixels")

@@ -12,43 +12,49 @@ four tags with each line fill. A sweep engine clears revoked tags. The L2's
 macro has a BIST collar, and the flops are scanned. The block is flat in ASAP7
 at 800 MHz.
 
-![Layout after global route, run G1](runs/layout_g1.png)
+![Routed layout, run F1](runs/layout_r3.png)
 
-The picture shows run G1: macros in blue, logic in green, flops in orange,
-clock gates in purple. The design is not signed off. The RTL is frozen at
-commit c0d9863. The flow has reached global routing with no overflow, and
-detailed routing, the GDS and the whole sign-off run are the next work.
+The picture shows the GDS of run F1, M4 to M7 only: M4 blue, M5 red, M6
+green, M7 orange. The fill bus runs north-south through the corridor at 58%
+of the width. The design is not signed off. The RTL is frozen at commit
+c0d9863. The routed database comes from two passes of detailed routing,
+which leave 3,843 router markers, and the whole sign-off run on it fails in
+six checks, each listed in signoff/pending.
 
 ## Targets and results
 
 The table gives each target of the requirements with the figure measured so
-far and the run that produced it (runs/runs.rst). Runs P4, C3 and G1 are the
-flow of commit 14bc671 on the RTL of commit c0d9863. Run P5 is the CI script
-in a clean clone of commit 613b011.
+far and the run that produced it (runs/runs.rst). Runs P4 and C3 are the
+flow of commit 14bc671, G2 of 02bcf59, R3 and F1 of 0d6bcf7, all on the RTL
+of commit c0d9863. S1 is the whole sign-off run on F1. Run P7 is the CI
+script in a clean clone of commit 0d6bcf7.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, setup at SS with OCV | 1.25 ns | +62.7 ps at placement, +2.0 ps at global route (flow's estimate) | P4, G1 |
-| Hold at FF, 10 ps uncertainty | met | +5.0 ps at global route (flow's estimate, 5 ps margin) | G1 |
-| Operations on TLB hits | 2 per cycle | 2.000 | P5, bench `test=workload` |
-| Operation to address and fault | at most 5 cycles | 4 | P5 |
-| Capability-load data to result | at most 5 cycles | 4 | P5 |
-| BIST, start to done | at most 50,000 cycles | 7,559 | P5, bench `test=bist_reg` |
-| BIST reaches every macro | 14 macros (TC_WAYS 2) | all pass; a stuck bit planted in one bitmap macro sets only its fail bit | P5, `test=bist_pin` |
+| Clock, setup at SS with OCV | 1.25 ns | -54.6 ps on 8 endpoints (func and bist); shift +5.247 ns | S1 |
+| Hold, 10 ps uncertainty | met at every corner | -4.9 ps SS, -8.6 ps TT, -17.9 ps FF | S1 |
+| Registers at ports near the mean clock | 62.5 ps | 50.2 ps at worst, every corner | S1 |
+| Operations on TLB hits | 2 per cycle | 2.000 | S1, bench `test=workload` |
+| Operation to address and fault | at most 5 cycles | 4 | S1 |
+| Capability-load data to result | at most 5 cycles | 4 | S1 |
+| BIST, start to done | at most 50,000 cycles | 7,559 | S1, bench `test=bist_reg` |
+| BIST reaches every macro | 14 macros (TC_WAYS 2) | all pass; a stuck bit planted in one bitmap macro sets only its fail bit | S1, `test=bist_pin` |
 | Starting utilization | 53% | 52.1% (buffers out, as the plan counts) | P4 |
-| Outline | 3:2, east-west | core 273.35 x 181.98 um (1.502:1), die 277.43 x 186.28 um | P4 |
-| Scan | at most 16 chains of 800 flops | 16 chains, longest 681, all flushed in simulation | P4, P3 netlist |
-| Cells | about 50,000 | 65,969 placed, 71,506 after the tree and global route | P4, G1 |
-| SLVT share | at most 35% of cells | 8.6% | G1 |
-| Hold buffers (DR-12) | counted | 2,926 after the tree, 477 more at global route, none at a macro pin alone | C3, G1 |
-| Signal layers | M1 to M7 | global route on M2 to M7 | G1 |
-| Coverage | 90% of lines and branches | 99.25% and 98.34% | P5 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | P5 |
-| Netlist against RTL and synthesis | proved equal | equiv and rtl pass on the globally routed netlist | L1 |
-| Gate-level simulation | every run, random and all-ones starts | 24 of 24 pass | L1 |
-| Structure and crossings | clean | pass, 72 unread capability bits listed with their reason | L1 |
-| Static IR drop | 2% per rail | not run | |
-| DRC, LVS, antennas | clean | not run | |
+| Outline | 3:2, east-west | core 273.35 x 181.98 um (1.502:1), die 277.43 x 186.28 um (51,680 um2) | S1 |
+| Scan | at most 16 chains of 800 flops | 16 chains, longest 681, all flushed in simulation of the final netlist | F1 |
+| Cells | about 50,000 | 65,644 synthesized, 71,454 routed (10,390.6 um2) | S1 |
+| SLVT share | at most 35% of cells | 8.6% | F1 |
+| Hold buffers (DR-12) | counted | 2,926 after the tree, 447 more at global route, none at a macro pin alone | C3, G2 |
+| Signal layers | M1 to M7 | M1 to M7; M8 and M9 carry only power | S1 |
+| Static IR drop | 2% per rail | 1.31% VDD, 1.51% VSS | S1 |
+| Power, workload at TT | none | 72.3 mW, 59.1 mW of it the macros' assumed power | S1 |
+| Coverage | 90% of lines and branches | 99.25% and 98.34% | S1 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | S1 |
+| Netlist against RTL and synthesis | proved equal | equiv and rtl pass on the final netlist | S1 |
+| Gate-level simulation | every run, random and all-ones starts | 24 of 24 pass | S1 |
+| Structure and crossings | clean | pass, 72 unread capability bits listed with their reason | S1 |
+| Routing, DRC, LVS | clean | 3,843 router markers; 154 DRC markers in 9 rules; 185 shorts | S1 |
+| Antennas | clean | the kit has no antenna rules; check_antennas found none | R3 |
 
 ## Use
 
@@ -70,6 +76,7 @@ OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout and Python 3.
 | `make signoff` | The whole sign-off run, then the project's checks (`make project-checks`). |
 | `make check-floorplan`, `vt-mix`, `clock-check` | The project's checks of the floorplan and scan targets, the Vt mix, and clock skew and macro clock offsets per corner. |
 | `make scan-flush`, `scan-flush-final`, `reset-x` | Scan shift through every chain of a gate-level netlist, and the four-state run in which no control output is unknown after reset. |
+| `make timing-paths`, `make picture` | Worst setup and hold paths of each mode at each corner, and a picture of the routed GDS. |
 | `make check-faults` | Each project check on a doctored database, which it must fail. |
 
 The `signoff` command judges the design. The project's own checks cover only
@@ -94,26 +101,35 @@ the targets that it does not measure.
 
 Closed: full-size RTL of every unit, frozen at commit c0d9863; the twelve-run
 bench with the reference model's vectors; coverage and mutants in CI; two
-Murphi models; constraints for the func, bist and shift modes; placement,
-clock tree and global route with positive setup and hold slack by the flow's
-estimate; the project's checks of utilization, Vt mix, scan chains, clock
-skew, scan flush and reset, each seen to fail on a doctored input.
+Murphi models; constraints for the func, bist and shift modes; the flow to a
+routed database and its GDS; the hand-off views (`make handoff`); the whole
+sign-off run in every mode at SS, TT and FF (run S1, runs/signoff.csv); the
+project's checks of utilization, Vt mix, scan chains, clock skew, scan flush
+and reset, each seen to fail on a doctored input.
 
-Open, each with its reason in doc/design_review.rst or runs/runs.rst:
+Open, each with its figure in signoff/pending and its reason in
+runs/runs.rst:
 
-- Detailed routing, the GDS, the hand-off views and the whole sign-off run
-  are not done. The first detailed route (run R1) left 34,158 violations
-  after its first pass (66 minutes on 8 threads) and 6,048 after its second
-  (85 minutes), and was stopped in its third. Most markers lie on M2 and
-  M3, which global route filled most.
-- Register clock skew is 138.3 ps at the slow corner and 114.4 ps at the
-  fast one (global-route parasitics, run G1), against the clock check's
-  60 ps. The latest registers, pipe 0's front end with the `l1a0` output
-  flops, hang on leaves fed from a branch buffer 100 to 120 um away in the
-  DTLB column.
-- The early SRAM clocks (DR-12) reach 14 to 58 ps before the registers' mean
-  at the slow corner and 7 to 40 ps at the fast one, against 50 ps. The L2
-  TLB ways, whose nearby tree nets arrive late, miss most.
+- Detailed routing stops after two passes (`DETAILED_ROUTE_END_ITERATION =
+  1` in flow/config.mk). It takes 112 minutes on 11 threads and leaves 4,523
+  markers by the router's count (3,843 in sign-off's routing check), most of
+  them end-of-line keep-outs on M2, with 338 shorts. LVS
+  finds 185 shorts and DRC 154 markers in 9 rules. The later passes, about
+  90 minutes each, are not run.
+- Setup misses by 54.6 ps at SS on 8 endpoints, and hold by up to 17.9 ps at
+  FF on 39, after extraction. The setup miss is register skew: its launch
+  flop hangs on a late leaf of the ungated tree and its capture flop behind
+  an early clock gate.
+- Register clock skew is 101.5 ps at SS and 81.3 ps at FF on the final
+  database, against the clock check's 60 ps. flow/cts_branches.tcl (run K1)
+  moves branch buffers and retaps clock-gate branches after the tree, which
+  gives 57.4 and 45.0 ps with placement parasitics and 62.4 and 52.5 ps at
+  global route. The routed database of run F1 predates it.
+- The L2 TLB macros clock 13 to 16 ps before the registers' mean at SS,
+  against the 50 ps that DR-12 plans.
+- 43 register clock pins of the register port reach 104.4 ps of slew at TT
+  against 60 ps, 15 data pins exceed the 0.32 ns slew limit at SS, and nine
+  scan ports have no port buffer.
 - Three mutants survive: the pipe's walker-fault refill stuck at 1 and the
   write-back buffer's input-valid term of its empty flag change no output
   by the reasoning in runs/runs.rst, and the tag-cache engine's sweep-lookup
@@ -121,8 +137,7 @@ Open, each with its reason in doc/design_review.rst or runs/runs.rst:
   `l2_fill_hold`. No test catches them.
 - B-3 (a refill held off by a pinned victim) is fixed by reading only; no
   run shows the case.
-- The flow's stage keys once saw changed inputs after a `git pull` that
-  touched no flow input, and synthesized again. It has not recurred, and
-  the cause is not found. The keys count every setting that ORFS gives a
-  stage, so a setting of a later stage that ORFS also lists for an earlier
-  one (HOLD_SLACK_MARGIN for the floorplan) reruns from there.
+- The flow's stage keys count the digest of flow/config.mk, so any edit of
+  it reruns the flow from synthesis. A setting of a later stage that ORFS
+  also lists for an earlier one (HOLD_SLACK_MARGIN for the floorplan) reruns
+  from there too.

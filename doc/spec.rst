@@ -835,7 +835,7 @@ The clock enters at the middle of the west edge. Clock wires are estimated
 on M5. The tree builder makes leaf clusters of at most 16 flops within
 25 um, with BUFx24 at the root and BUFx12f below it. It gives the 198 clock
 gates a branch of their own and delays the ungated registers' branch to
-match it. Four steps follow the tree, in flow/cts_post.tcl.
+match it. Five steps follow the tree, in flow/cts_post.tcl.
 
 1. The constraints are read again, because port budgets count from the
    registers' mean clock arrival, which exists only now.
@@ -844,7 +844,15 @@ match it. Four steps follow the tree, in flow/cts_post.tcl.
    branch. The gap was 1.4 ps on run C3, so none was added.
 3. Each scan chain is restitched one leaf clock net at a time (BIST and scan
    plan, Scan).
-4. The SRAM clock pins, held off the tree while it is built, are hung on it,
+4. Branches are moved toward the registers' mean arrival
+   (flow/cts_branches.tcl). Flops hung beside leaf buffers join the nearest
+   leaf net. A late branch buffer whose loads lie on average over 40 um
+   away moves to their centroid. In four rounds, each clock gate or
+   last-level branch buffer whose registers lie over 15 ps from the mean is
+   hung on the tree net within 40 um, with up to three delay buffers, that
+   brings them nearest the mean. This step was added after the routed
+   database of run F1, whose register skew is 101.5 ps at the slow corner.
+5. The SRAM clock pins, held off the tree while it is built, are hung on it,
    each through its own BUFx8 fed from the tree net whose arrival puts the
    pin nearest its target. The DTLB, L2 TLB and tag-cache macros are
    targeted 50 ps before the registers' mean late arrival at the slow

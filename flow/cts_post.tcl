@@ -22,6 +22,11 @@ restitch_by_clock
 log_cmd estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Branches far from their loads or off the mean
+# ----------------------------------------------------------------------------
+source $::env(DMMU_FLOW)/cts_branches.tcl
+
+# ----------------------------------------------------------------------------
 # SRAM clock pins on the register tree
 # ----------------------------------------------------------------------------
 # Each SRAM gets a clock buffer of its own beside its clock pin, fed from the

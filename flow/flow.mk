@@ -36,7 +36,7 @@ FLOW_PLAN        := $(FLOW_DIR)/plan.tcl
 FLOW_CONSTRAINTS := $(wildcard constraints/dmmu_*.sdc constraints/dmmu_common.tcl)
 
 # Steps that the clock-tree hooks source
-FLOW_CTS_STEPS   := $(FLOW_DIR)/cts_gates.tcl $(FLOW_DIR)/cts_scan.tcl $(FLOW_DIR)/scan.tcl
+FLOW_CTS_STEPS   := $(FLOW_DIR)/cts_gates.tcl $(FLOW_DIR)/cts_branches.tcl $(FLOW_DIR)/cts_scan.tcl $(FLOW_DIR)/scan.tcl
 
 .PHONY: synth floorplan place cts grt route final pin-order check-floorplan place-timing
 .PHONY: FORCE

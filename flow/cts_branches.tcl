@@ -1,0 +1,415 @@
+# ============================================================================
+# cts_branches.tcl  Far and off-mean clock branches moved to better taps
+# ============================================================================
+
+# The tree builder puts the west half's last branch buffers in the DTLB
+# column, up to 124 um from the leaf buffers that they drive, and balances
+# the clock-gate subtrees with whole delay buffers. On run C3 this put the
+# north-west leaves of pipe 0 63 ps after the registers' mean and the
+# tag-cache decision gate's registers 49 ps before it, at the slow corner.
+# A branch is a clock gate, or a buffer of the ungated tree that drives only
+# leaf buffers. A late branch buffer whose loads lie beyond the reach moves
+# to their centroid. Each branch whose registers arrive more than the
+# trigger from the mean is then hung on the tree net within the reach, with
+# up to three delay buffers, that brings its registers nearest the mean.
+# Sourced from cts_post.tcl before the SRAM taps, which count from the new
+# mean.
+
+set branch_trigger_ps  15.0
+set branch_gain_ps     5.0
+set branch_reach_um    40.0
+set branch_delay_cell  BUFx12f_ASAP7_75t_L
+set branch_step_ps     20.0
+set branch_most_delays 3
+set branch_load_ps     2.0
+set branch_rounds      4
+
+# ----------------------------------------------------------------------------
+# Tree queries
+# ----------------------------------------------------------------------------
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# The net on a cell's output, or NULL
+proc output_net {inst} {
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL"} {
+    return NULL
+  }
+  return [$output getNet]
+}
+
+# The tree builder's dummy loads (inverters on ASAP7) drive no net
+proc is_dummy_load {inst} {
+  return [expr {[output_net $inst] eq "NULL"}]
+}
+
+# A leaf buffer drives registers and no further tree cell
+proc is_leaf_buffer {inst} {
+  if {![is_tree_buffer [$inst getMaster]]} {
+    return 0
+  }
+  set output [output_net $inst]
+  if {$output eq "NULL"} {
+    return 0
+  }
+  foreach iterm [input_loads $output] {
+    set load [$iterm getInst]
+    if {[is_dummy_load $load]} {
+      continue
+    }
+    if {[is_tree_buffer [$load getMaster]] || [is_clock_gate [$load getMaster]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# A branch buffer drives leaf buffers, and flops or dummy loads at most
+# besides them
+proc is_branch_buffer {inst flops} {
+  if {![is_tree_buffer [$inst getMaster]]} {
+    return 0
+  }
+  set output [output_net $inst]
+  if {$output eq "NULL"} {
+    return 0
+  }
+  set leaves 0
+  foreach iterm [input_loads $output] {
+    if {[dict exists $flops $iterm] || [is_dummy_load [$iterm getInst]]} {
+      continue
+    }
+    if {![is_leaf_buffer [$iterm getInst]]} {
+      return 0
+    }
+    incr leaves
+  }
+  return [expr {$leaves > 0}]
+}
+
+# Flop clock pins below a net, through tree buffers
+proc flops_below {net flops} {
+  set found {}
+  set frontier [list $net]
+  while {[llength $frontier]} {
+    set next {}
+    foreach current $frontier {
+      foreach iterm [input_loads $current] {
+        set inst [$iterm getInst]
+        if {[dict exists $flops $iterm]} {
+          lappend found $iterm
+        } elseif {[is_tree_buffer [$inst getMaster]]} {
+          set output [output_net $inst]
+          if {$output ne "NULL"} {
+            lappend next $output
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $found
+}
+
+# Input pins of the branches on the tree below the clock port
+proc clock_branches {tree flops} {
+  set branches {}
+  foreach net $tree {
+    foreach iterm [input_loads $net] {
+      set inst [$iterm getInst]
+      if {[is_clock_gate [$inst getMaster]] || [is_branch_buffer $inst $flops]} {
+        lappend branches $iterm
+      }
+    }
+  }
+  return $branches
+}
+
+# Tree nets that drive no register or macro: the taps a branch can hang on
+proc branch_taps {tree flops} {
+  set taps {}
+  foreach net $tree {
+    set open [expr {[driver_iterm $net] ne ""}]
+    foreach iterm [input_loads $net] {
+      if {[dict exists $flops $iterm] || [[[$iterm getInst] getMaster] isBlock]} {
+        set open 0
+        break
+      }
+    }
+    if {$open} {
+      lappend taps $net
+    }
+  }
+  return $taps
+}
+
+# The cell pin that drives a net; the clock port's net has none
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc manhattan_um {first second} {
+  lassign $first x1 y1
+  lassign $second x2 y2
+  return [to_um [expr {abs($x1 - $x2) + abs($y1 - $y2)}]]
+}
+
+proc iterm_point {iterm} {
+  set box [$iterm getBBox]
+  return [list [$box xCenter] [$box yCenter]]
+}
+
+# ----------------------------------------------------------------------------
+# Flops on branch nets
+# ----------------------------------------------------------------------------
+# A few flops hang on a net beside leaf buffers, one buffer stage ahead of
+# their neighbours (u_pipe0.mode[1] 47 ps before the mean on run C3). Each
+# joins the nearest of those leaves' nets.
+proc rehang_branch_flops {tree flops} {
+  set moved 0
+  foreach net $tree {
+    set leaves {}
+    set strays {}
+    foreach iterm [input_loads $net] {
+      if {[dict exists $flops $iterm]} {
+        lappend strays $iterm
+      } elseif {[is_leaf_buffer [$iterm getInst]]} {
+        lappend leaves [$iterm getInst]
+      }
+    }
+    if {![llength $leaves]} {
+      continue
+    }
+    foreach pin $strays {
+      set point [iterm_point $pin]
+      set nearest ""
+      foreach leaf $leaves {
+        set gap [manhattan_um [$leaf getLocation] $point]
+        if {$nearest eq "" || $gap < $nearest_gap} {
+          set nearest $leaf
+          set nearest_gap $gap
+        }
+      }
+      $pin disconnect
+      $pin connect [output_net $nearest]
+      incr moved
+    }
+  }
+  return $moved
+}
+
+# ----------------------------------------------------------------------------
+# Branch buffers beside their loads
+# ----------------------------------------------------------------------------
+proc inside_macro {x y} {
+  foreach inst [[flow_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Moves a branch buffer to the centroid of its loads when their mean distance
+# exceeds the reach; detailed placement legalizes it after the repair.
+proc move_to_loads {inst reach} {
+  set loads [input_loads [output_net $inst]]
+  set points {}
+  foreach iterm $loads {
+    lappend points [iterm_point $iterm]
+  }
+  set here [$inst getLocation]
+  set distance 0.0
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    set distance [expr {$distance + [manhattan_um $here $point]}]
+    incr sum_x [lindex $point 0]
+    incr sum_y [lindex $point 1]
+  }
+  if {$distance / [llength $points] <= $reach} {
+    return 0
+  }
+  set x [expr {$sum_x / [llength $points]}]
+  set y [expr {$sum_y / [llength $points]}]
+  if {[inside_macro $x $y]} {
+    return 0
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return 1
+}
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+# The near tap, and the count of delay buffers ahead of the branch, whose
+# arrival plus the branch's own delay to its registers is nearest the
+# target. Each delay buffer counts a step and a small penalty, so a tap
+# alone wins a tie.
+proc nearest_tap {branch taps offset target reach step most} {
+  set point [iterm_point $branch]
+  set own [output_net [$branch getInst]]
+  set best ""
+  dict for {net tap} $taps {
+    lassign $tap place arrival
+    if {$net eq $own || [manhattan_um $place $point] > $reach} {
+      continue
+    }
+    for {set count 0} {$count <= $most} {incr count} {
+      set miss [expr {abs($arrival + $offset + $count * $step - $target)}]
+      set score [expr {$miss + 2.0 * $count}]
+      if {$best eq "" || $score < $best_score} {
+        set best [list $net $count $miss]
+        set best_score $score
+      }
+    }
+  }
+  return $best
+}
+
+# Each tap's driver location and arrival
+proc tap_arrivals {nets} {
+  sta::worst_slack_cmd max
+  set taps [dict create]
+  foreach net $nets {
+    set driver [driver_iterm $net]
+    dict set taps $net [list [[$driver getInst] getLocation] [clock_pin_arrival $driver]]
+  }
+  return $taps
+}
+
+# Tree buffers left without loads, removed from the leaves up
+proc remove_unloaded_buffers {} {
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [[flow_block] getInsts] {
+      if {![is_tree_buffer [$inst getMaster]]} {
+        continue
+      }
+      set output [output_net $inst]
+      if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+        continue
+      }
+      if {![llength [input_loads $output]] && ![llength [$output getBTerms]]} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+        set again 1
+      }
+    }
+  }
+  return $removed
+}
+
+# ----------------------------------------------------------------------------
+# Branches off the mean
+# ----------------------------------------------------------------------------
+set port_net [[[flow_block] findBTerm clk] getNet]
+set flops [flop_clock_pins]
+set rehung [rehang_branch_flops [buffered_nets $port_net] $flops]
+puts "clock: $rehung flops moved from branch nets to leaf nets"
+log_cmd estimate_parasitics -placement
+set target [mean_arrival [dict keys $flops]]
+
+set watched [dict create]
+foreach branch [clock_branches [buffered_nets $port_net] $flops] {
+  set inst [$branch getInst]
+  set below [flops_below [output_net $inst] $flops]
+  if {![llength $below]} {
+    continue
+  }
+  set before [expr {[mean_arrival $below] - $target}]
+  dict set watched $branch [list $below $before [[$branch getNet] getName]]
+}
+
+# All arrivals are taken before any buffer moves, since a moved cell's
+# nets have no parasitics until the next estimate.
+set moved_buffers 0
+dict for {branch entry} $watched {
+  set inst [$branch getInst]
+  if {[lindex $entry 1] > $branch_trigger_ps && [is_tree_buffer [$inst getMaster]]} {
+    if {[move_to_loads $inst $branch_reach_um]} {
+      incr moved_buffers
+      puts "clock: [$inst getName] moved to its loads"
+    }
+  }
+}
+puts "clock: [dict size $watched] branches, $moved_buffers late buffers moved to their loads"
+
+# Each round measures every watched branch from its own input pin, so a
+# move that missed is corrected in the next one. A branch within the
+# trigger stays where it is. The target stays the mean before the moves,
+# and each branch hung on a tap counts as a little later arrival there for
+# the rest of the round, so that branches do not crowd onto one tap.
+set delay_master [[ord::get_db] findMaster $branch_delay_cell]
+for {set round 0} {$round < $branch_rounds} {incr round} {
+  log_cmd estimate_parasitics -placement
+  set taps [tap_arrivals [branch_taps [buffered_nets $port_net] $flops]]
+  set retapped 0
+  dict for {branch entry} $watched {
+    set now [mean_arrival [lindex $entry 0]]
+    if {abs($now - $target) <= $branch_trigger_ps} {
+      continue
+    }
+    set offset [expr {$now - [clock_pin_arrival $branch]}]
+    set choice [nearest_tap $branch $taps $offset $target $branch_reach_um $branch_step_ps $branch_most_delays]
+    if {$choice eq ""} {
+      continue
+    }
+    lassign $choice better count miss
+    if {$miss + $branch_gain_ps >= abs($now - $target)} {
+      continue
+    }
+    $branch disconnect
+    $branch connect $better
+    lassign [dict get $taps $better] place arrival
+    dict set taps $better [list $place [expr {$arrival + $branch_load_ps}]]
+    if {$count} {
+      delay_branch $branch $count $delay_master
+    }
+    incr retapped
+  }
+  puts "clock: round $round moved $retapped branches to other taps"
+  if {!$retapped} {
+    break
+  }
+}
+set removed [remove_unloaded_buffers]
+global_connect
+log_cmd estimate_parasitics -placement
+puts "clock: $removed tree buffers left without loads removed"
+
+set target [mean_arrival [dict keys $flops]]
+set report [open [flow_report_file clock_branches.txt] w]
+puts $report [format "registers' mean late clock arrival at the slow corner: %.1f ps" $target]
+dict for {branch entry} $watched {
+  lassign $entry below before first_tap
+  set after [expr {[mean_arrival $below] - $target}]
+  if {abs($before) <= $branch_trigger_ps && [[$branch getNet] getName] eq $first_tap} {
+    continue
+  }
+  puts $report [format "%-56s %4d flops  tap %-36s -> %-36s %+6.1f -> %+6.1f ps" \
+                  [[$branch getInst] getName] [llength $below] $first_tap [[$branch getNet] getName] \
+                  $before $after]
+}
+close $report

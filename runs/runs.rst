@@ -100,7 +100,7 @@ own repair figures stand where no separate report was made.
      - not run
      - 447 more hold buffers, 1,008,003 um of wire
    * - R3, F1
-     - commit c0d9863 (G2), flow of 0d6bcf7
+     - commit c0d9863 (G2), flow of 02bcf59 (R3) and 0d6bcf7 (F1)
      - detailed route (two passes), final, GDS
      - -54.6 (sign-off, S1)
      - -307.5 (flow's extraction)
@@ -683,4 +683,9 @@ stage run. Synthesis rewrote 1_2_yosys.v at 06:56, while S1 was running, so
 S1's checks of the synthesized netlist may have read either copy. Whether
 the two copies are the same was not checked beyond their size. A second
 whole run, S2, with the pending list in place, read the rewritten copy.
+
+Run S2 is the same command on the same database with signoff/pending in
+place, from 07:37 to 08:22 (runs/s2_signoff.txt). It ended SIGNOFF OPEN:
+the same 22 checks pass, the six failing checks are all open under their
+pending rows, and its figures equal S1's, so runs/signoff.csv is unchanged.
 

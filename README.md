@@ -18,14 +18,15 @@ The picture shows the GDS of run F1, M4 to M7 only: M4 blue, M5 red, M6
 green, M7 orange. The fill bus runs north-south through the corridor at 58%
 of the width. The design is not signed off. The RTL is frozen at commit
 c0d9863. The routed database comes from two passes of detailed routing,
-which leave 3,843 router markers, and the whole sign-off run on it fails in
-six checks, each listed in signoff/pending.
+which leave 3,843 markers in sign-off's routing check, and the whole sign-off run on it fails in
+six checks. Each failing item is listed in signoff/pending, and the
+run with that list (S2) ends SIGNOFF OPEN.
 
 ## Targets and results
 
 The table gives each target of the requirements with the figure measured so
 far and the run that produced it (runs/runs.rst). Runs P4 and C3 are the
-flow of commit 14bc671, G2 of 02bcf59, R3 and F1 of 0d6bcf7, all on the RTL
+flow of commit 14bc671, G2 and R3 of 02bcf59, F1 of 0d6bcf7, all on the RTL
 of commit c0d9863. S1 is the whole sign-off run on F1. Run P7 is the CI
 script in a clean clone of commit 0d6bcf7.
 

@@ -636,7 +636,7 @@ mode and corner are in the next table (ns).
      - -0.0179
    * - shift
      - +5.2471
-     - n/a
+     - +5.4339
      - +5.5277
      - -0.0049
      - -0.0086

@@ -4,55 +4,22 @@
 
 # Run through ORFS's 'run' target. Reads 5_3_fillcell.odb, repairs slew,
 # setup and hold against parasitics extracted from the route, legalizes the
-# new and resized cells alone, reroutes the nets they touch and writes
-# 5_route.odb, which the final stage reads.
+# new and resized cells alone and removes the wires of every net they touch.
+# It writes the touched nets' names to 5_4_eco_nets.txt and the repaired
+# design to 5_4_eco_repaired.odb and .def, for the scratch route. With no
+# net touched it writes 5_route.odb, which the final stage reads, and the
+# nets file is empty.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 source $::env(DMMU_FLOW)/setup.tcl
+source $::env(DMMU_FLOW)/eco_common.tcl
 
 set_propagated_clock [all_clocks]
 
 set eco_report [open [flow_report_file eco.txt] w]
 
-# ----------------------------------------------------------------------------
-# Parasitics from the route, for each corner
-# ----------------------------------------------------------------------------
-proc extract_route {} {
-  set spef [file join $::env(RESULTS_DIR) 5_eco.spef]
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
-
-proc log_figures {label} {
-  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  set cells 0
-  foreach inst [[flow_block] getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE"} {
-      incr cells
-    }
-  }
-  set line [format "%-16s setup %8.1f ps  hold %8.1f ps  slew violations %d  cells %d" \
-              $label $setup $hold [sta::max_slew_violation_count] $cells]
-  puts "eco: $line"
-  puts $::eco_report $line
-}
-
-# The port budgets count from the register nearest the mean clock arrival,
-# which read_sdc picks from the parasitics loaded at that moment. Read
-# before the extraction, with no parasitics, it picked a register whose
-# arrival put the routed block's hold at -67.6 ps (run E1), where sign-off
-# read -16.4 ps (run S3).
-extract_route
-set ::clock_tree_built 1
-read_sdc $::env(DMMU_SDC)
-free_test_pins
-set_propagated_clock [all_clocks]
+time_routed_design
 log_figures "routed"
 
 # ----------------------------------------------------------------------------
@@ -133,46 +100,31 @@ dict for {name net} $touched {
 puts $eco_report "cells added or changed: [llength $changed], nets rerouted: [dict size $touched]"
 
 # ----------------------------------------------------------------------------
-# Route the touched nets and fill
+# Hand the touched nets to the scratch route, or write the route as it stands
 # ----------------------------------------------------------------------------
-# The detailed router takes the same settings as the flow's own route. It
-# starts from the routed wires, but its first pass still visits every
-# net (on route R4 it went at a third of the full route's pace), so a round
-# that changed no cell routes nothing.
-proc route_arguments {} {
-  set arguments {}
-  append_env_var arguments dbProcessNode -db_process_node 1
-  append_env_var arguments OR_SEED -or_seed 1
-  append_env_var arguments OR_K -or_k 1
-  append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-  append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-  append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
-  append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-  append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-  # DETAILED_ROUTE_ARGS, ORFS's debugging setting, can cap the passes in a trial.
-  if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
-    set arguments $::env(DETAILED_ROUTE_ARGS)
-  }
-  return [concat $arguments -verbose 1]
-}
-
+# The touched nets are routed on a scratch copy in which every other net is
+# fixed metal (eco_scratch.py, eco_route.tcl), and eco_merge.py and
+# eco_read.tcl bring their wires back into this design. Fillers go in first,
+# so that the merged design needs no supply connection of its own: the DEF
+# carries each filler's supply pins. The repaired design is written as a
+# database, for the scratch copy, and as DEF, for the merge.
 global_route -end_incremental
-if {[llength $changed] || [dict size $touched]} {
-  detailed_route -output_drc [flow_report_file 5_eco_drc.rpt] {*}[route_arguments]
-  check_antennas -report_file [flow_report_file eco_antennas.log]
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+set nets_out [open [file join $::env(RESULTS_DIR) 5_4_eco_nets.txt] w]
+foreach name [lsort [dict keys $touched]] {
+  puts $nets_out $name
+}
+close $nets_out
+
+if {[dict size $touched]} {
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
+  write_def $::env(RESULTS_DIR)/5_4_eco_repaired.def
 } else {
   puts $eco_report "no cell changed: the route stands as it was"
   puts "eco: no cell changed, no routing"
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 }
-
-extract_route
-log_figures "after repair"
 close $eco_report
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -78,8 +78,11 @@ $(FLOW_KEYS)/grt.key: $(FLOW_KEYS)/cts.done FORCE
 $(FLOW_KEYS)/route.key: $(FLOW_KEYS)/grt.done FORCE
 	@$(call flow_key,route,$(FLOW_OUT)/5_1_grt.odb $(FLOW_OUT)/5_1_grt.sdc $(FLOW_LIBRARY))
 
+FLOW_ECO_STEPS := $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/eco_scratch.py \
+                  $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_merge.py $(FLOW_DIR)/eco_read.tcl
+
 $(FLOW_KEYS)/eco.key: $(FLOW_KEYS)/route.done FORCE
-	@$(call flow_key,route,$(FLOW_OUT)/5_3_fillcell.odb $(FLOW_OUT)/5_1_grt.sdc $(FLOW_LIBRARY) $(FLOW_CONSTRAINTS) $(FLOW_DIR)/eco.tcl)
+	@$(call flow_key,route,$(FLOW_OUT)/5_3_fillcell.odb $(FLOW_OUT)/5_1_grt.sdc $(FLOW_LIBRARY) $(FLOW_CONSTRAINTS) $(FLOW_ECO_STEPS))
 
 $(FLOW_KEYS)/final.key: $(FLOW_KEYS)/eco.done FORCE
 	@$(call flow_key,final,$(FLOW_OUT)/5_route.odb $(FLOW_OUT)/5_route.sdc $(FLOW_LIBRARY))
@@ -114,11 +117,29 @@ $(FLOW_KEYS)/route.done: $(FLOW_KEYS)/route.key
 	touch $@
 
 # The last slew, setup and hold misses are repaired on the routed database,
-# with parasitics extracted from its wires. The stage writes 5_route.odb.
+# with parasitics extracted from its wires (eco.tcl). The nets that the
+# repair touched are routed on a scratch copy that holds every other net as
+# fixed metal (eco_scratch.py, eco_route.tcl), and their wires are merged back
+# (eco_merge.py, eco_read.tcl). The stage writes 5_route.odb.
+ECO_NETS := $(FLOW_OUT)/5_4_eco_nets.txt
+
 $(FLOW_KEYS)/eco.done: $(FLOW_KEYS)/eco.key
+	rm -f $(ECO_NETS) $(FLOW_OUT)/5_4_eco_*.odb $(FLOW_OUT)/5_4_eco_*.def $(FLOW_OUT)/5_route.odb
 	$(ORFS) RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	if [ -s $(ECO_NETS) ]; then $(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk eco-route; fi
+	test -s $(FLOW_OUT)/5_route.odb
 	$(ORFS) do-5_route.sdc
 	touch $@
+
+.PHONY: eco-route
+eco-route:
+	DMMU_ECO_IN=$(FLOW_OUT)/5_4_eco_repaired.odb DMMU_ECO_NETS=$(ECO_NETS) \
+	  DMMU_ECO_OUT=$(FLOW_OUT)/5_4_eco_scratch.def DMMU_ECO_GUIDES=$(FLOW_OUT)/5_4_eco_scratch.guide \
+	  openroad -python -no_init -no_splash $(FLOW_DIR)/eco_scratch.py
+	$(ORFS) RUN_SCRIPT=$(FLOW_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route run
+	python3 $(FLOW_DIR)/eco_merge.py $(FLOW_OUT)/5_4_eco_repaired.def \
+	  $(FLOW_OUT)/5_4_eco_routed.def $(ECO_NETS) $(FLOW_OUT)/5_4_eco_merged.def
+	$(ORFS) RUN_SCRIPT=$(FLOW_DIR)/eco_read.tcl RUN_LOG_NAME_STEM=5_6_eco_read run
 
 $(FLOW_KEYS)/final.done: $(FLOW_KEYS)/final.key
 	$(ORFS) do-finish do-gds
@@ -259,5 +280,27 @@ check-faults:
 	$(FLOW_CHECK) clock-check CLOCK_ODB=$(FAULT_WORK)/clock_tree.odb CLOCK_SPEF= CLOCK_CORNERS=slow \
 	  > $(FAULT_WORK)/clock_tree.log 2>&1 || true
 	@$(call fault_seen,$(FAULT_WORK)/clock_tree.log,macro clock *u_pipe0,DTLB macros of pipe 0 on a bitmap clock net)
+
+# The ECO merge on small DEF cases: it takes the touched nets' wires and
+# the scratch route's vias, and stops on a touched net that a DEF lacks or
+# that the scratch route left without wires.
+ECO_CASES := tests/cases/eco
+eco_merge_case = python3 $(FLOW_DIR)/eco_merge.py $(ECO_CASES)/repaired.def $(ECO_CASES)/routed.def \
+                   $(ECO_CASES)/$(1) $(FAULT_WORK)/eco_$(basename $(1)).def > $(FAULT_WORK)/eco_$(basename $(1)).log 2>&1
+
+.PHONY: eco-faults
+eco-faults:
+	@mkdir -p $(FAULT_WORK)
+	$(call eco_merge_case,nets.txt)
+	grep -q 'ROUTED M2 ( 7000 7000 )' $(FAULT_WORK)/eco_nets.def
+	grep -q 'via_b + RECT' $(FAULT_WORK)/eco_nets.def
+	grep -q 'ROUTED M2 ( 1000 1000 )' $(FAULT_WORK)/eco_nets.def
+	@echo "eco merge case passed: touched nets and vias taken, held net kept"
+	@if $(call eco_merge_case,nets_missing.txt); then echo "fault missed: a touched net missing"; exit 1; fi
+	@grep -q 'touched net missing is missing' $(FAULT_WORK)/eco_nets_missing.log
+	@echo "fault seen: a touched net missing from the DEF"
+	@if $(call eco_merge_case,nets_unrouted.txt); then echo "fault missed: a touched net left unrouted"; exit 1; fi
+	@grep -q 'touched net unrouted has no routing' $(FAULT_WORK)/eco_nets_unrouted.log
+	@echo "fault seen: a touched net left unrouted by the scratch route"
 
 endif

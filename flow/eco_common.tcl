@@ -1,0 +1,60 @@
+# ============================================================================
+# eco_common.tcl  Procedures of the ECO stage's scripts
+# ============================================================================
+
+# Sourced by eco.tcl, eco_route.tcl and eco_read.tcl, after setup.tcl. The figures of each
+# step go to the open channel ::eco_report as well as to the log.
+
+# ----------------------------------------------------------------------------
+# Parasitics from the route, for each corner
+# ----------------------------------------------------------------------------
+proc extract_route {} {
+  set spef [file join $::env(RESULTS_DIR) 5_eco.spef]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc log_figures {label} {
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set cells 0
+  foreach inst [[flow_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE"} {
+      incr cells
+    }
+  }
+  set line [format "%-16s setup %8.1f ps  hold %8.1f ps  slew violations %d  cells %d" \
+              $label $setup $hold [sta::max_slew_violation_count] $cells]
+  puts "eco: $line"
+  puts $::eco_report $line
+  flush $::eco_report
+}
+
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which read_sdc picks from the parasitics loaded at that moment. Read
+# before the extraction, with no parasitics, it picked a register whose
+# arrival put the routed block's hold at -67.6 ps (run E1), where sign-off
+# read -16.4 ps (run S3). So the constraints are read after the extraction.
+proc time_routed_design {} {
+  extract_route
+  set ::clock_tree_built 1
+  read_sdc $::env(DMMU_SDC)
+  free_test_pins
+  set_propagated_clock [all_clocks]
+}
+
+# The libraries' abstracts and a DEF from the results folder. ORFS's
+# load_design reads a database or a netlist only.
+proc read_physical_design {def_file} {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(SC_LEF)
+  foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+  }
+  read_def $::env(RESULTS_DIR)/$def_file
+}

@@ -1,0 +1,2 @@
+touched
+bus[1]

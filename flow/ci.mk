@@ -37,9 +37,11 @@ early: global-place
 floorcheck: global-place
 	$(CI_FLOORCHECK)
 
-# Both checks run, and either one fails the branch.
+# The checks run, and any one fails the branch. The ECO merge cases need
+# no database and take a second.
 ci-flow: global-place
 	status=0; \
+	$(FLOW_CHECK) eco-faults || status=1; \
 	$(CI_FLOORCHECK) || status=1; \
 	$(CI_EARLY) || status=1; \
 	exit $$status

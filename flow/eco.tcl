@@ -77,9 +77,15 @@ foreach inst [[flow_block] getInsts] {
 }
 check_placement -verbose
 
-# Every net on a new, resized or moved cell loses its wires and is routed again
+# Every net on a new, resized or moved cell loses its wires and is routed
+# again. Only standard cells can change: macros, taps and end caps, which
+# the cell states leave out, keep their nets' wires (run E5 first touched
+# the 4,327 nets of every macro pin).
 set touched [dict create]
 foreach inst [[flow_block] getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE"} {
+    continue
+  }
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
     continue

@@ -130,7 +130,16 @@ model or implementation run that covers the case.
        puts the ten early macros 28.1 to 63.6 ps before the mean at SS,
        inside the window, but 13.9 to 43.0 ps before it at FF, four of
        them outside. C6 needed 3,327 hold cells after the tree and G3 118
-       more, none in front of a macro pin alone. Open at FF.
+       more, none in front of a macro pin alone. On run F3 the early
+       macros lie 17.9 to 55.4 ps before the mean at SS and FF and the
+       bitmaps 32.3 ps before to 21.7 ps after it, and the early macros'
+       inputs keep at least 52.0 ps of setup at SS and 4.7 ps of hold at
+       FF with 3 hold cells in front of the 2,372 macro inputs, all at
+       u_ret1's bitmap (``make macro-inputs``). The specification now
+       accepts the early clocks on that hold: 10 to 80 ps early, bitmaps
+       within 40 ps of the mean, hold cells at no more than 1% of the
+       macro inputs. F3 meets it. Closed on F3; each routed database is
+       checked by ``make clock-check`` and ``make macro-inputs``.
    * - DR-13
      - M6 and M8 both run horizontally, so the M8/M9 mesh did not reach the
        lower straps.

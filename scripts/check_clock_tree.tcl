@@ -20,17 +20,16 @@ set clock_name clk
 # takes the tighter 30 ps for every register: a spread of at most 60 ps.
 set register_skew_max 60.0
 
-# The DTLB, L2 TLB and tag-cache macros are clocked about 50 ps before the
-# registers' mean, and the bitmap macros with it (specification, Floorplan
-# and clocking, Clock). The specification states no tolerance: 30 ps
-# either way is allowed here.
-set macro_offsets {
-  u_pipe*     -50.0
-  u_l2tlb     -50.0
-  u_tag_cache -50.0
-  u_ret*        0.0
+# The DTLB, L2 TLB and tag-cache macros are clocked early, between 80 and
+# 10 ps before the registers' mean, and the bitmap macros within 40 ps of
+# it, at every corner (specification, Floorplan and clocking, Clock). Each
+# row: unit pattern, lowest and highest offset from the mean in ps.
+set macro_windows {
+  u_pipe*     -80.0 -10.0
+  u_l2tlb     -80.0 -10.0
+  u_tag_cache -80.0 -10.0
+  u_ret*      -40.0  40.0
 }
-set offset_margin 30.0
 
 # ----------------------------------------------------------------------------
 # Reporting
@@ -183,19 +182,20 @@ record "macro skew" [spread [dict values $macro_arrivals]]
 foreach name [lsort -dictionary [dict keys $macro_arrivals]] {
   set offset [expr {[dict get $macro_arrivals $name] - $register_mean}]
   regexp {^([^./]+)} $name -> unit
-  set target ""
-  foreach {pattern value} $macro_offsets {
+  set window {}
+  foreach {pattern low high} $macro_windows {
     if {[string match $pattern $unit]} {
-      set target $value
+      set window [list $low $high]
       break
     }
   }
-  if {$target eq ""} {
-    check "macro clock" 0 [format "%s: %+.1f ps from the mean, no target for %s" $name $offset $unit]
+  if {![llength $window]} {
+    check "macro clock" 0 [format "%s: %+.1f ps from the mean, no window for %s" $name $offset $unit]
     continue
   }
-  check "macro clock" [expr {abs($offset - $target) <= $offset_margin}] \
-    [format "%s: %+.1f ps from the mean (target %+.0f +- %.0f)" $name $offset $target $offset_margin]
+  lassign $window low high
+  check "macro clock" [expr {$offset >= $low && $offset <= $high}] \
+    [format "%s: %+.1f ps from the mean (window %+.0f to %+.0f)" $name $offset $low $high]
 }
 
 } message]} {

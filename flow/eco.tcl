@@ -2,22 +2,27 @@
 # eco.tcl  Timing and slew repair on the routed block
 # ============================================================================
 
-# Run through ORFS's 'run' target. Reads 5_3_fillcell.odb, repairs slew,
-# setup and hold against parasitics extracted from the route, legalizes the
-# new and resized cells alone and removes the wires of every net they touch.
-# It writes the touched nets' names to 5_4_eco_nets.txt and the repaired
-# design to 5_4_eco_repaired.odb and .def, for the scratch route. With no
-# net touched it writes 5_route.odb, which the final stage reads, and the
-# nets file is empty.
+# Run through ORFS's 'run' target, once for each round of the stage.
+# DMMU_ECO_FROM names the routed database in the results folder (the first
+# round reads 5_3_fillcell.odb, later rounds the previous round's
+# 5_route.odb) and DMMU_ECO_ROUND the round. The script repairs what misses
+# against parasitics extracted from the route (slew and capacitance, setup,
+# hold), legalizes the new and resized cells alone and removes the wires of
+# every net they touch. It writes the touched nets' names to
+# 5_4_eco_nets.txt and the repaired design to 5_4_eco_repaired.odb and .def,
+# for the scratch route. With nothing to repair it writes 5_route.odb, which
+# the final stage reads, and the nets file is empty.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+load_design $::env(DMMU_ECO_FROM) 5_1_grt.sdc
 source $::env(DMMU_FLOW)/setup.tcl
 source $::env(DMMU_FLOW)/eco_common.tcl
 
 set_propagated_clock [all_clocks]
 
-set eco_report [open [flow_report_file eco.txt] w]
+set round $::env(DMMU_ECO_ROUND)
+set eco_report [open [flow_report_file eco.txt] [expr {$round == 1 ? "w" : "a"}]]
+puts $eco_report "round $round, from $::env(DMMU_ECO_FROM)"
 
 time_routed_design
 log_figures "routed"
@@ -43,14 +48,26 @@ set before [cell_states]
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+# Only what misses is repaired, so a round on a clean route changes nothing.
 # Slew first, since its buffers change the loads that setup and hold see.
-# The hold cells stay freed as in the clock-tree stage.
-unset_dont_use [get_lib_cells {HB*_ASAP7_75t_R HB*_ASAP7_75t_L}]
-repair_design
-repair_timing -setup -skip_pin_swap
-# No margin here: the parasitics are the route's own, as sign-off's are, and
-# any repair costs a detailed route of the whole block.
-repair_timing -hold -hold_margin 0 -max_buffer_percent 5
+# The repairs keep margins for the new wires, whose routes are not known
+# when the cells go in: on run E5, a repair to the limits left hold at
+# -2.3 ps and two pins 6 to 8 ps over the slew limit once the new nets were
+# routed. The hold cells are freed for the hold repair alone; on E5,
+# repair_design took a HB1xp67 hold cell as a repeater.
+set design_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {$design_misses > 0} {
+  repair_design -slew_margin 10 -cap_margin 10
+}
+if {$setup_slack < 0} {
+  repair_timing -setup -setup_margin 5 -skip_pin_swap
+}
+if {$hold_slack < 0} {
+  unset_dont_use [get_lib_cells {HB*_ASAP7_75t_R HB*_ASAP7_75t_L}]
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+}
 
 # ----------------------------------------------------------------------------
 # Legalize only what the repair added or changed

@@ -120,26 +120,38 @@ $(FLOW_KEYS)/route.done: $(FLOW_KEYS)/route.key
 # with parasitics extracted from its wires (eco.tcl). The nets that the
 # repair touched are routed on a scratch copy that holds every other net as
 # fixed metal (eco_scratch.py, eco_route.tcl), and their wires are merged back
-# (eco_merge.py, eco_read.tcl). The stage writes 5_route.odb.
-ECO_NETS := $(FLOW_OUT)/5_4_eco_nets.txt
+# (eco_merge.py, eco_read.tcl). A round that repairs something is followed by
+# another on its result, up to ECO_ROUNDS; the last round's database stands
+# and sign-off judges it. The stage writes 5_route.odb.
+ECO_NETS   := $(FLOW_OUT)/5_4_eco_nets.txt
+ECO_ROUNDS ?= 3
 
 $(FLOW_KEYS)/eco.done: $(FLOW_KEYS)/eco.key
 	rm -f $(ECO_NETS) $(FLOW_OUT)/5_4_eco_*.odb $(FLOW_OUT)/5_4_eco_*.def $(FLOW_OUT)/5_route.odb
-	$(ORFS) RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
-	if [ -s $(ECO_NETS) ]; then $(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk eco-route; fi
+	from=5_3_fillcell.odb; \
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  $(ORFS) DMMU_ECO_FROM=$$from DMMU_ECO_ROUND=$$round RUN_SCRIPT=$(FLOW_DIR)/eco.tcl \
+	    RUN_LOG_NAME_STEM=5_4_eco_$$round run || exit 1; \
+	  if [ ! -s $(ECO_NETS) ]; then break; fi; \
+	  $(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk eco-route ECO_ROUND=$$round || exit 1; \
+	  cp $(FLOW_OUT)/5_route.odb $(FLOW_OUT)/5_4_eco_round$$round.odb; \
+	  from=5_4_eco_round$$round.odb; \
+	done
 	test -s $(FLOW_OUT)/5_route.odb
 	$(ORFS) do-5_route.sdc
 	touch $@
 
+# One round's route of the touched nets and its merge into 5_route.odb
+ECO_ROUND ?= 1
 .PHONY: eco-route
 eco-route:
 	DMMU_ECO_IN=$(FLOW_OUT)/5_4_eco_repaired.odb DMMU_ECO_NETS=$(ECO_NETS) \
 	  DMMU_ECO_OUT=$(FLOW_OUT)/5_4_eco_scratch.def DMMU_ECO_GUIDES=$(FLOW_OUT)/5_4_eco_scratch.guide \
 	  openroad -python -no_init -no_splash $(FLOW_DIR)/eco_scratch.py
-	$(ORFS) RUN_SCRIPT=$(FLOW_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route run
+	$(ORFS) RUN_SCRIPT=$(FLOW_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route_$(ECO_ROUND) run
 	python3 $(FLOW_DIR)/eco_merge.py $(FLOW_OUT)/5_4_eco_repaired.def \
 	  $(FLOW_OUT)/5_4_eco_routed.def $(ECO_NETS) $(FLOW_OUT)/5_4_eco_merged.def
-	$(ORFS) RUN_SCRIPT=$(FLOW_DIR)/eco_read.tcl RUN_LOG_NAME_STEM=5_6_eco_read run
+	$(ORFS) RUN_SCRIPT=$(FLOW_DIR)/eco_read.tcl RUN_LOG_NAME_STEM=5_6_eco_read_$(ECO_ROUND) run
 
 $(FLOW_KEYS)/final.done: $(FLOW_KEYS)/final.key
 	$(ORFS) do-finish do-gds

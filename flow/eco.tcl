@@ -20,6 +20,11 @@ source $::env(DMMU_FLOW)/eco_common.tcl
 
 set_propagated_clock [all_clocks]
 
+# ORFS's stage scripts each set the flow's cells aside; a 'run' session does
+# not. Without this, the repairs of runs E5 and E6 took HB1xp67 hold cells as
+# repeaters, and one such repeater on a 16 fF net cost E6 120 ps of setup.
+set_dont_use $::env(DONT_USE_CELLS)
+
 set round $::env(DMMU_ECO_ROUND)
 set eco_report [open [flow_report_file eco.txt] [expr {$round == 1 ? "w" : "a"}]]
 puts $eco_report "round $round, from $::env(DMMU_ECO_FROM)"
@@ -53,8 +58,7 @@ set before [cell_states]
 # The repairs keep margins for the new wires, whose routes are not known
 # when the cells go in: on run E5, a repair to the limits left hold at
 # -2.3 ps and two pins 6 to 8 ps over the slew limit once the new nets were
-# routed. The hold cells are freed for the hold repair alone; on E5,
-# repair_design took a HB1xp67 hold cell as a repeater.
+# routed. The hold cells are freed for the hold repair alone.
 set design_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]

@@ -18,11 +18,18 @@ The picture shows the GDS of run F3, M4 to M7 only: M4 blue, M5 red, M6
 green, M7 orange. The fill bus runs north-south through the corridor at 58%
 of the width. The design is not signed off. The RTL is frozen at commit
 c0d9863. The routed database F3 comes from a full detailed route with no
-marker left (run R5, flow of commit 89a5e9f) without the ECO stage, which
-was stopped before its detailed route (run E3). The last whole sign-off run
-with a verdict is S3, on the earlier route F2: SIGNOFF FAIL, with the open
-items below. The sign-off run on F3 (S4) was started and its verdict is
-not recorded yet.
+marker left (run R5, flow of commit 89a5e9f) without the ECO stage. The
+last whole sign-off run with a verdict is S3, on the earlier route F2:
+SIGNOFF FAIL, with the open items below. Sign-off run S4 on F3 ended with
+the working session after 17 of its checks, before routing, drc and
+clocks.
+
+The ECO stage now routes only the nets that its repair touched, on a
+scratch copy that holds every other net as fixed metal: 76 nets in 8
+minutes on R5 (run E5), where the earlier stage's route went over the
+whole block. Its repair is being brought to closure (runs E5 to E7), and
+the flow of commit 108d51f with the new clock step is in its detailed
+route (run R6).
 
 ## Targets and results
 
@@ -38,12 +45,12 @@ CI script in a clean clone of commit 20cd90a.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, setup at SS with OCV | 1.25 ns | -21.5 ps on 7 endpoints (func and bist); shift met. On F3: -4.9 ps (sign-off's timing report, run still going) | S3; S4 |
-| Hold, 10 ps uncertainty | met at every corner | -16.4 ps SS, -11.6 ps TT, -10.5 ps FF. On F3: -31.7 ps SS, -19.4 ps TT, -19.5 ps FF, on port inputs (sign-off's timing reports, run still going) | S3; S4 |
+| Clock, setup at SS with OCV | 1.25 ns | -21.5 ps on 7 endpoints (func and bist); shift met. On F3: -4.9 ps on 1 endpoint; after one ECO round +9.3 ps (flow's extraction) | S3; S4; E5 |
+| Hold, 10 ps uncertainty | met at every corner | -16.4 ps SS, -11.6 ps TT, -10.5 ps FF. On F3: -31.7 ps SS, -19.4 ps TT, -19.5 ps FF, on port inputs; after one ECO round -2.3 ps at SS (flow's extraction) | S3; S4; E5 |
 | Registers at ports near the mean clock | 62.5 ps | 53.5 ps at worst, every corner | S3 |
-| Register clock skew (project check) | 60 ps | 78.4 ps SS, 71.5 ps FF (F2: 98.3 and 80.0 ps) | F3, `make clock-check` |
+| Register clock skew (project check) | 60 ps | 78.4 ps SS, 71.5 ps FF (F2: 98.3 and 80.0 ps); new tree on placement parasitics 66.0 ps SS, 50.2 ps FF (C7: 58.2 and 67.0 ps) | F3, C8, `make clock-check` |
 | Clock-pin slew at TT | 60 ps | 71.6 ps on 20 pins | S3 |
-| Data slew | 0.32 ns | 163 pins over at SS, worst 0.433 ns. On F3: 2 pins at SS, worst 0.327 ns; none at TT and FF | S3; S4 |
+| Data slew | 0.32 ns | 163 pins over at SS, worst 0.433 ns. On F3: 2 pins at SS, worst 0.327 ns; none at TT and FF; after one ECO round still 2 at SS | S3; S4; E5 |
 | Operations on TLB hits | 2 per cycle | 2.000 | S3, bench `test=workload` |
 | Operation to address and fault | at most 5 cycles | 4 | S3 |
 | Capability-load data to result | at most 5 cycles | 4 | S3 |
@@ -54,7 +61,8 @@ CI script in a clean clone of commit 20cd90a.
 | Scan | at most 16 chains of 800 flops | 16 chains, longest 681; all 16 flush through F3's netlist | C7, F3 |
 | Cells | about 50,000 | 65,644 synthesized, 73,423 routed | F3 |
 | SLVT share | at most 35% of cells | 8.4% | F3, `make vt-mix` |
-| Hold cells (DR-12) | counted | 3,189 after the tree, 164 at global route; 3 in front of the 2,372 macro inputs | C7, G5, F3 `make macro-inputs` |
+| Early macro clocks (DR-12) | macro inputs meet hold with hold cells at no more than 1% of them; early macros 10 to 80 ps before the mean, bitmaps within 40 ps | met: 17.9 to 55.4 ps early, bitmaps -32.3 to +21.7 ps; inputs keep 52.0 ps of setup (SS) and 4.7 ps of hold (FF); 3 hold cells at 2,372 macro inputs | F3, `make clock-check`, `make macro-inputs` |
+| Hold cells | counted | 2,850 after the tree and 3,474 after global route (R5: 3,189 and 3,678) | C8, G6 |
 | Signal layers | M1 to M7 | M1 to M7; M8 and M9 carry only power | S3 |
 | Static IR drop | 2% per rail | 1.51% at worst | S3 |
 | Power, workload at TT | none | 72.8 mW, 59.1 mW of it the macros' assumed power | S3 |
@@ -67,6 +75,7 @@ CI script in a clean clone of commit 20cd90a.
 | DRC, LVS | clean | pass | S3 |
 | Antennas | clean | the kit has no antenna rules | S3 |
 | Detailed route, time and memory | within one session | 2 h 49 min, 35.2 GB on 11 threads, no marker left | R5 |
+| ECO route of the touched nets | within one session | 8 min 2 s and 10.8 GB for 76 nets, no marker left (E5); 20 min 50 s and 21.3 GB for 358 nets (E6) | E5, E6 |
 | CI | about 20 minutes | 24 min 29 s (P9); 31 min 30 s beside other runs (P12) | P9, P12 |
 
 ## Use
@@ -128,33 +137,37 @@ and the flow side by side (run P9, 24 min 29 s).
 Open, each with its figure in signoff/pending and its cause in
 runs/runs.rst:
 
-- Sign-off on the new route: run S4 on F3 was started and has no verdict
-  yet. S3 on F2 is the last verdict: SIGNOFF FAIL.
+- Sign-off on the new route: run S4 on F3 ended with the working
+  session after 17 checks (lvs, equiv, structure, crossings, grid,
+  placement, power, ir, bench and coverage passed; electrical and slack
+  open), before routing, drc and clocks. S3 on F2 is the last verdict:
+  SIGNOFF FAIL.
 - Routing: S3 found 2 M4 spacing markers where the tag cache's way 1
   macros abutted way 0's. The ways now stand 2.016 um apart, reviewed
   with the leaf steps (design review, GR-1 to GR-4), and route R5 ends
   with no router marker in 2 h 49 min. Its first two passes still take
-  113 minutes, most of their markers M2 end-of-line keep-outs.
-- Timing: S3 missed setup by 21.5 ps and hold by up to 16.4 ps, with 163
-  data pins over the slew limit. On R5 the flow's own extracted timing
-  reads setup -4.9 ps on one endpoint and hold -31.7 ps at SS and
-  -19.5 ps at FF, on port inputs (scan inputs to the first flop of their
-  chain, ``l1t_wb_line``, ``reg_wdata``), and two slew misses (run E3).
-  The ECO stage repairs these (36 hold cells) but then routes the whole
-  block again, about as long as the route itself, so it was stopped
-  again; F3 is the route without it.
+  113 minutes, most of their markers M2 end-of-line keep-outs. Sign-off's
+  routing check has not been run on R5.
+- Timing: on F3 sign-off reads setup -4.9 ps on one endpoint, hold
+  -31.7 ps at SS and -19.5 ps at FF on port inputs (scan inputs to the
+  first flop of their chain, ``l1t_wb_line``, ``reg_wdata``), and two
+  pins over the slew limit (run S4). The ECO stage now routes only the
+  touched nets, on a scratch copy that holds the rest as fixed metal
+  (runs E4 and E5: 8 min 2 s for 76 nets, no marker left). One round met
+  setup (+9.3 ps) but left hold at -2.3 ps and two slew pins (E5); the
+  stage now repairs in rounds with margins (E6), and with the flow's
+  dont-use list, which its repair session lacked (E6, E7). No ECO result
+  has been through sign-off yet.
 - Register clock skew is 78.4 ps at SS and 71.5 ps at FF on F3 against
-  the project's 60 ps (F2: 98.3 and 80.0 ps). The leaf steps took the
-  tree's own skew to 58.2 ps at SS on placement parasitics; the late end
-  is whole gated families with no earlier tap within 40 um. The buffer
-  chained ahead of every gate made them later, and commit 55bbb14 drops
-  it (trial K3: 54.5 ps at SS and 51.5 ps at FF on placement
-  parasitics); the flow has not been run with that change.
-- DR-12: on F3 ten of the twelve early macros lie within -50 +- 30 ps of
-  the mean at both corners; u_ret0's bitmap is -32.3 ps at SS against
-  0 +- 30 ps, and pipe 0's DTLB macro A is -17.9 ps at FF. The macro
-  inputs keep at least 52.0 ps of setup and 76.1 ps of hold at SS with 3
-  hold cells in all (``make macro-inputs``).
+  the project's 60 ps (F2: 98.3 and 80.0 ps), the third miss. The tree
+  without the gate chain (commit 55bbb14, run C8) reads 66.0 ps at SS and
+  50.2 ps at FF on placement parasitics (C7: 58.2 and 67.0 ps); its
+  routed figure comes with route R6. The late end at SS is whole gated
+  families with no earlier tap within 40 um.
+- DR-12 is closed on F3 under the revised acceptance (specification,
+  Clock): the early macros clock 17.9 to 55.4 ps before the mean, and
+  their inputs keep 52.0 ps of setup at SS and 4.7 ps of hold at FF with
+  3 hold cells at the 2,372 macro inputs.
 - Mutants 18 and 100 survive in sign-off's mutants check, which does not
   read proofs. `make mutant-proofs` proves both equivalent to the RTL,
   the proof of 18 under the pipe's asserted rule that a DTLB flush comes

@@ -64,11 +64,12 @@ Scan
 The flow swaps every flop for the scan flop SDFH of the same drive and Vt
 and stitches the chains by placement, then restitches them one leaf clock
 net at a time after the clock tree. No flop has an asynchronous reset, and
-every stage inverts. The final netlist of run F1 holds 10,884 scan flops in
-16 chains, 15 of 681 flops and one of 669, against 16 chains of 800. The
-flow now adds a port buffer on each ``scan_in`` and ``scan_out`` port, which
-F1 lacks. Shift runs at 100 MHz, so a pattern loads in 681 cycles (6.81 us)
-while the previous one unloads. Capture uses the functional clock.
+every stage inverts. The final netlist of run F3 holds 10,884 scan flops in
+16 chains, 15 of 681 flops and one of 669, against 16 chains of 800, and
+all 16 flush through it. Each ``scan_in`` and ``scan_out`` port has its own
+port buffer (runs S3 and F3). Shift runs at 100 MHz, so a pattern loads in
+681 cycles (6.81 us) while the previous one unloads. Capture uses the
+functional clock.
 
 The SRAM arrays are outside scan and are tested by BIST. No scan flop
 observes a macro input or controls a macro's read data, so the collar paths

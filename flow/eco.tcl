@@ -47,7 +47,6 @@ proc cell_states {} {
 }
 
 remove_fillers
-global_route -start_incremental
 set before [cell_states]
 
 # ----------------------------------------------------------------------------
@@ -134,8 +133,13 @@ puts $eco_report "cells added or changed: [llength $changed], nets rerouted: [di
 # eco_read.tcl bring their wires back into this design. Fillers go in first,
 # so that the merged design needs no supply connection of its own: the DEF
 # carries each filler's supply pins. The repaired design is written as a
-# database, for the scratch copy, and as DEF, for the merge.
-global_route -end_incremental
+# database, for the scratch copy, and as DEF, for the merge. The scratch
+# route makes its own guides: after a first round the database comes from
+# DEF and holds none, and an incremental global route here gave guides to
+# only 347 of the 362 touched nets (trial on E4's merged design).
+if {![llength [[flow_block] getGlobalConnects]]} {
+  error "eco: the database holds no global connection rules, so the fillers would get no supply"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -27,6 +27,7 @@ proc load_merged_design {def_file sdc_file} {
 
 load_merged_design 5_4_eco_merged.def 5_1_grt.sdc
 set_propagated_clock [all_clocks]
+puts "eco_read: [copy_global_connections 5_4_eco_repaired.odb] global connection rules copied"
 
 set eco_report [open [flow_report_file eco.txt] a]
 

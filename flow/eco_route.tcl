@@ -2,18 +2,23 @@
 # eco_route.tcl  Detailed route of the ECO's touched nets
 # ============================================================================
 
-# Run through ORFS's 'run' target on 5_4_eco_scratch.def and its guides,
-# which eco_scratch.py writes: the touched nets have no wires, and every
-# other net is special wiring that the router takes as fixed metal. Writes
-# the routed scratch design as 5_4_eco_routed.def for eco_merge.py. The
-# router needs no timing, so no Liberty or constraints are read.
+# Run through ORFS's 'run' target on 5_4_eco_scratch.def, which
+# eco_scratch.py writes: the touched nets have no wires, and every other net
+# is special wiring that the routers take as fixed metal. A global route of
+# the touched nets gives the guides, with the flow's layers and capacity
+# adjustments, which a design read from DEF does not hold. Writes the
+# routed scratch design as 5_4_eco_routed.def for eco_merge.py. The routers
+# need no timing, so no Liberty or constraints are read.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(DMMU_FLOW)/setup.tcl
 source $::env(DMMU_FLOW)/eco_common.tcl
 
 read_physical_design 5_4_eco_scratch.def
-read_guides $::env(RESULTS_DIR)/5_4_eco_scratch.guide
+source $::env(FASTROUTE_TCL)
+source $::env(DMMU_FLOW)/grt_layers.tcl
+# Congestion that the held metal leaves is the detailed router's to settle.
+global_route -allow_congestion -verbose
 
 # The detailed router takes the settings of the flow's own route.
 proc route_arguments {} {

@@ -14,12 +14,11 @@
 #   DMMU_ECO_IN    the repaired database (.odb)
 #   DMMU_ECO_NETS  the touched nets, one name a line
 #   DMMU_ECO_OUT   the scratch design to write (.def)
-#   DMMU_ECO_GUIDES  the touched nets' route guides to write
 #
-# The scratch design leaves as DEF, with its guides in a file of their own:
-# the router stopped with a segmentation fault in updateDbAccessPoints, as it
-# wrote its result back, when it read the scratch design from a database
-# that held the access points of the first route (trial on route R5).
+# The scratch design leaves as DEF: the router stopped with a segmentation
+# fault in updateDbAccessPoints, as it wrote its result back, when it read
+# the scratch design from a database that held the access points of the
+# first route (trial E4 on route R5).
 
 import os
 import sys
@@ -60,7 +59,6 @@ def hold_net(net):
     and return how many there are."""
     shapes = wire_shapes(net.getWire())
     odb.dbWire_destroy(net.getWire())
-    net.clearGuides()
     net.setSpecial()
     swire = odb.dbSWire_create(net, "ROUTED")
     for box, layer, via in shapes:
@@ -69,18 +67,6 @@ def hold_net(net):
         else:
             odb.dbSBox_create(swire, layer, box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
     return len(shapes)
-
-
-def write_guides(nets, path):
-    """Route guides of the touched nets, in the format of read_guides."""
-    with open(path, "w") as handle:
-        for net in nets:
-            handle.write(f"{net.getName()}\n(\n")
-            for guide in net.getGuides():
-                box = guide.getBox()
-                handle.write(f"{box.xMin()} {box.yMin()} {box.xMax()} {box.yMax()} "
-                             f"{guide.getLayer().getName()}\n")
-            handle.write(")\n")
 
 
 def main():
@@ -92,11 +78,6 @@ def main():
     missing = [name for name in touched if block.findNet(name) is None]
     if missing:
         print(f"eco_scratch: error: {len(missing)} touched nets are not in the block, first {missing[0]}")
-        sys.exit(1)
-    touched_nets = [block.findNet(name) for name in touched]
-    unguided = [net.getName() for net in touched_nets if not list(net.getGuides())]
-    if unguided:
-        print(f"eco_scratch: error: {len(unguided)} touched nets have no guides, first {unguided[0]}")
         sys.exit(1)
 
     held = 0
@@ -122,7 +103,6 @@ def main():
 
     print(f"eco_scratch: {len(touched)} nets to route; "
           f"{held} nets held as special wiring with {shapes} shapes")
-    write_guides(touched_nets, os.environ["DMMU_ECO_GUIDES"])
     odb.write_def(block, os.environ["DMMU_ECO_OUT"])
 
 

@@ -146,7 +146,7 @@ ECO_ROUND ?= 1
 .PHONY: eco-route
 eco-route:
 	DMMU_ECO_IN=$(FLOW_OUT)/5_4_eco_repaired.odb DMMU_ECO_NETS=$(ECO_NETS) \
-	  DMMU_ECO_OUT=$(FLOW_OUT)/5_4_eco_scratch.def DMMU_ECO_GUIDES=$(FLOW_OUT)/5_4_eco_scratch.guide \
+	  DMMU_ECO_OUT=$(FLOW_OUT)/5_4_eco_scratch.def \
 	  openroad -python -no_init -no_splash $(FLOW_DIR)/eco_scratch.py
 	$(ORFS) RUN_SCRIPT=$(FLOW_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route_$(ECO_ROUND) run
 	python3 $(FLOW_DIR)/eco_merge.py $(FLOW_OUT)/5_4_eco_repaired.def \

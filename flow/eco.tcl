@@ -102,6 +102,7 @@ check_placement -verbose
 # the cell states leave out, keep their nets' wires (run E5 first touched
 # the 4,327 nets of every macro pin).
 set touched [dict create]
+set moved_cells {}
 foreach inst [[flow_block] getInsts] {
   if {[[$inst getMaster] getType] ne "CORE"} {
     continue
@@ -110,6 +111,7 @@ foreach inst [[flow_block] getInsts] {
   if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
     continue
   }
+  lappend moved_cells $name
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -149,6 +151,14 @@ foreach name [lsort [dict keys $touched]] {
   puts $nets_out $name
 }
 close $nets_out
+
+# The new, resized and moved cells, whose neighbours' wires the scratch copy
+# also frees (eco_scratch.py)
+set cells_out [open [file join $::env(RESULTS_DIR) 5_4_eco_cells.txt] w]
+foreach name [lsort $moved_cells] {
+  puts $cells_out $name
+}
+close $cells_out
 
 if {[dict size $touched]} {
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb

@@ -13,7 +13,15 @@
 # Environment:
 #   DMMU_ECO_IN    the repaired database (.odb)
 #   DMMU_ECO_NETS  the touched nets, one name a line
+#   DMMU_ECO_CELLS the new, resized and moved cells, one name a line
 #   DMMU_ECO_OUT   the scratch design to write (.def)
+#   DMMU_ECO_ROUTE the nets to route and merge back, written here: the
+#                  touched nets and the freed neighbours
+#
+# A routed net whose metal on M1, V1 or M2 lies over a new, resized or moved
+# cell is freed too and routed again with the touched nets: held as fixed
+# metal, such a wire can short a new cell's pin, and the router could not
+# move it (2 M2 shorts left in the first ECO round of route R6).
 #
 # The scratch design leaves as DEF: the router stopped with a segmentation
 # fault in updateDbAccessPoints, as it wrote its result back, when it read
@@ -54,10 +62,58 @@ def wire_shapes(wire):
     return shapes
 
 
-def hold_net(net):
+class CellBoxes:
+    """Boxes of the changed cells, binned on a coarse grid for lookup."""
+
+    BIN = 5000
+
+    def __init__(self, block, names):
+        self.bins = {}
+        self.count = 0
+        for name in names:
+            inst = block.findInst(name)
+            if inst is None:
+                print(f"eco_scratch: error: changed cell {name} is not in the block")
+                sys.exit(1)
+            box = inst.getBBox()
+            rect = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+            for key in self.keys(*rect):
+                self.bins.setdefault(key, []).append(rect)
+            self.count += 1
+
+    def keys(self, x1, y1, x2, y2):
+        for column in range(x1 // self.BIN, x2 // self.BIN + 1):
+            for row in range(y1 // self.BIN, y2 // self.BIN + 1):
+                yield (column, row)
+
+    def overlaps(self, x1, y1, x2, y2):
+        for key in self.keys(x1, y1, x2, y2):
+            for cx1, cy1, cx2, cy2 in self.bins.get(key, ()):
+                if x1 < cx2 and cx1 < x2 and y1 < cy2 and cy1 < y2:
+                    return True
+        return False
+
+
+PIN_LAYERS = ("M1", "V1", "M2")
+
+
+def over_changed_cell(shapes, cells):
+    """Whether a wire has metal of the pin layers over a changed cell."""
+    for box, layer, via in shapes:
+        if via is not None:
+            layers = [via[0].getBottomLayer().getName(), via[0].getTopLayer().getName()]
+        else:
+            layers = [layer.getName()]
+        if not any(name in PIN_LAYERS for name in layers):
+            continue
+        if cells.overlaps(box.xMin(), box.yMin(), box.xMax(), box.yMax()):
+            return True
+    return False
+
+
+def hold_net(net, shapes):
     """Replace the routed wire of a net by special wiring of the same shapes,
     and return how many there are."""
-    shapes = wire_shapes(net.getWire())
     odb.dbWire_destroy(net.getWire())
     net.setSpecial()
     swire = odb.dbSWire_create(net, "ROUTED")
@@ -80,8 +136,10 @@ def main():
         print(f"eco_scratch: error: {len(missing)} touched nets are not in the block, first {missing[0]}")
         sys.exit(1)
 
+    cells = CellBoxes(block, read_touched(os.environ["DMMU_ECO_CELLS"]))
     held = 0
     shapes = 0
+    freed = []
     unrouted = []
     for net in block.getNets():
         if net.isSpecial():
@@ -95,14 +153,23 @@ def main():
             if net.getITermCount() + net.getBTermCount() > 1:
                 unrouted.append(name)
             continue
-        shapes += hold_net(net)
+        net_shapes = wire_shapes(net.getWire())
+        if over_changed_cell(net_shapes, cells):
+            odb.dbWire_destroy(net.getWire())
+            freed.append(name)
+            continue
+        shapes += hold_net(net, net_shapes)
         held += 1
     if unrouted:
         print(f"eco_scratch: error: {len(unrouted)} untouched nets have no wire, first {unrouted[0]}")
         sys.exit(1)
 
-    print(f"eco_scratch: {len(touched)} nets to route; "
+    print(f"eco_scratch: {len(touched)} touched nets and {len(freed)} nets with metal over "
+          f"the {cells.count} changed cells to route; "
           f"{held} nets held as special wiring with {shapes} shapes")
+    with open(os.environ["DMMU_ECO_ROUTE"], "w") as handle:
+        for name in sorted(touched) + sorted(freed):
+            handle.write(name + "\n")
     odb.write_def(block, os.environ["DMMU_ECO_OUT"])
 
 

@@ -146,11 +146,12 @@ ECO_ROUND ?= 1
 .PHONY: eco-route
 eco-route:
 	DMMU_ECO_IN=$(FLOW_OUT)/5_4_eco_repaired.odb DMMU_ECO_NETS=$(ECO_NETS) \
+	  DMMU_ECO_CELLS=$(FLOW_OUT)/5_4_eco_cells.txt DMMU_ECO_ROUTE=$(FLOW_OUT)/5_4_eco_route_nets.txt \
 	  DMMU_ECO_OUT=$(FLOW_OUT)/5_4_eco_scratch.def \
 	  openroad -python -no_init -no_splash $(FLOW_DIR)/eco_scratch.py
 	$(ORFS) RUN_SCRIPT=$(FLOW_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route_$(ECO_ROUND) run
 	python3 $(FLOW_DIR)/eco_merge.py $(FLOW_OUT)/5_4_eco_repaired.def \
-	  $(FLOW_OUT)/5_4_eco_routed.def $(ECO_NETS) $(FLOW_OUT)/5_4_eco_merged.def
+	  $(FLOW_OUT)/5_4_eco_routed.def $(FLOW_OUT)/5_4_eco_route_nets.txt $(FLOW_OUT)/5_4_eco_merged.def
 	$(ORFS) RUN_SCRIPT=$(FLOW_DIR)/eco_read.tcl RUN_LOG_NAME_STEM=5_6_eco_read_$(ECO_ROUND) run
 
 $(FLOW_KEYS)/final.done: $(FLOW_KEYS)/final.key

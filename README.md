@@ -27,9 +27,10 @@ clocks.
 The ECO stage now routes only the nets that its repair touched, on a
 scratch copy that holds every other net as fixed metal: 76 nets in 8
 minutes on R5 (run E5), where the earlier stage's route went over the
-whole block. Its repair is being brought to closure (runs E5 to E7), and
-the flow of commit 108d51f with the new clock step is in its detailed
-route (run R6).
+whole block. The flow of commit 108d51f, with the new clock step, routed
+to no marker in route R6 (2 h 55 min with 28 min held, 34.9 GB), and
+``make signoff`` on it (with the ECO stage of commit 342e6e5) was still
+running when this was written (run S6).
 
 ## Targets and results
 

@@ -49,7 +49,7 @@ CI script in a clean clone of commit 20cd90a.
 | Clock, setup at SS with OCV | 1.25 ns | -21.5 ps on 7 endpoints (func and bist); shift met. On F3: -4.9 ps on 1 endpoint; after one ECO round +9.3 ps (flow's extraction) | S3; S4; E5 |
 | Hold, 10 ps uncertainty | met at every corner | -16.4 ps SS, -11.6 ps TT, -10.5 ps FF. On F3: -31.7 ps SS, -19.4 ps TT, -19.5 ps FF, on port inputs; after one ECO round -2.3 ps at SS (flow's extraction) | S3; S4; E5 |
 | Registers at ports near the mean clock | 62.5 ps | 53.5 ps at worst, every corner | S3 |
-| Register clock skew (project check) | 60 ps | 78.4 ps SS, 71.5 ps FF (F2: 98.3 and 80.0 ps); new tree on placement parasitics 66.0 ps SS, 50.2 ps FF (C7: 58.2 and 67.0 ps) | F3, C8, `make clock-check` |
+| Register clock skew (project check) | 60 ps | 82.8 ps SS, 61.5 ps FF (F3: 78.4 and 71.5 ps; F2: 98.3 and 80.0 ps); on placement parasitics 66.0 and 50.2 ps | R6, F3, C8, `make clock-check` |
 | Clock-pin slew at TT | 60 ps | 71.6 ps on 20 pins | S3 |
 | Data slew | 0.32 ns | 163 pins over at SS, worst 0.433 ns. On F3: 2 pins at SS, worst 0.327 ns; none at TT and FF; after one ECO round still 2 at SS | S3; S4; E5 |
 | Operations on TLB hits | 2 per cycle | 2.000 | S3, bench `test=workload` |
@@ -75,7 +75,7 @@ CI script in a clean clone of commit 20cd90a.
 | Routing | clean | 2 M4 spacing markers (S3); R5's router ends with none, sign-off's check on it not read yet | S3, R5 |
 | DRC, LVS | clean | pass | S3 |
 | Antennas | clean | the kit has no antenna rules | S3 |
-| Detailed route, time and memory | within one session | 2 h 49 min, 35.2 GB on 11 threads, no marker left | R5 |
+| Detailed route, time and memory | within one session | 2 h 49 min, 35.2 GB on 11 threads, no marker left (R5); 2 h 55 min with 28 min held, 34.9 GB, no marker left (R6) | R5, R6 |
 | ECO route of the touched nets | within one session | 8 min 2 s and 10.8 GB for 76 nets, no marker left (E5); 20 min 50 s and 21.3 GB for 358 nets (E6) | E5, E6 |
 | CI | about 20 minutes | 24 min 29 s (P9); 31 min 30 s beside other runs (P12) | P9, P12 |
 
@@ -136,8 +136,11 @@ project's checks of utilization, Vt mix, scan chains, clock skew, scan
 flush and reset, each seen to fail on a doctored input; CI with the test
 and the flow side by side (run P9, 24 min 29 s).
 
-Open, each with its figure in signoff/pending and its cause in
-runs/runs.rst:
+Open, each with its figure and its cause in runs/runs.rst. The pending
+list holds the project's clock check alone: the sign-off misses below
+were measured on F3, a route without the ECO rounds, and the current
+flow's sign-off figures come from run S6, which was running when this was
+written.
 
 - Sign-off on the new route: run S4 on F3 ended with the working
   session after 17 checks (lvs, equiv, structure, crossings, grid,
@@ -157,15 +160,18 @@ runs/runs.rst:
   touched nets, on a scratch copy that holds the rest as fixed metal
   (runs E4 and E5: 8 min 2 s for 76 nets, no marker left). One round met
   setup (+9.3 ps) but left hold at -2.3 ps and two slew pins (E5); the
-  stage now repairs in rounds with margins (E6), and with the flow's
-  dont-use list, which its repair session lacked (E6, E7). No ECO result
-  has been through sign-off yet.
-- Register clock skew is 78.4 ps at SS and 71.5 ps at FF on F3 against
-  the project's 60 ps (F2: 98.3 and 80.0 ps), the third miss. The tree
-  without the gate chain (commit 55bbb14, run C8) reads 66.0 ps at SS and
-  50.2 ps at FF on placement parasitics (C7: 58.2 and 67.0 ps); its
-  routed figure comes with route R6. The late end at SS is whole gated
-  families with no earlier tap within 40 um.
+  stage now repairs in rounds with margins, with the flow's dont-use
+  list, makes its own guides, keeps the supply rules, and frees the
+  neighbours' wires over changed cells (E6 to E9). On R6 the routed block
+  reads setup +29.1 ps, hold -10.6 ps and 3 slew violations before the
+  ECO; no ECO result has been through sign-off yet.
+- Register clock skew is 82.8 ps at SS and 61.5 ps at FF on route R6
+  against the project's 60 ps, the fourth routed miss (F1 101.5 ps, F2
+  98.3 ps, F3 78.4 ps at SS). The tree without the gate chain (commit
+  55bbb14) took the skew at FF from 71.5 to 61.5 ps. At SS the late end
+  is 11 gated families of the tag cache behind two of the tree builder's
+  delay buffers, 46 to 70 um from an earlier tap, so the branch rounds
+  find no tap for them (run C8).
 - DR-12 is closed on F3 under the revised acceptance (specification,
   Clock): the early macros clock 17.9 to 55.4 ps before the mean, and
   their inputs keep 52.0 ps of setup at SS and 4.7 ps of hold at FF with

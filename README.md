@@ -72,7 +72,7 @@ CI script in a clean clone of commit 20cd90a.
 | Netlist against RTL and synthesis | proved equal | equiv and rtl pass on the final netlist | S3 |
 | Gate-level simulation | every run, random and all-ones starts | 24 of 24 pass | S3 |
 | Structure and crossings | clean | pass, 72 unread capability bits listed with their reason | S3 |
-| Routing | clean | 2 M4 spacing markers (S3); R5's router ends with none, sign-off's check on it not read yet | S3, R5 |
+| Routing | clean | 2 M4 spacing markers (S3); the router ends with none on R5 and R6, and sign-off's routing check has run on neither | S3, R5, R6 |
 | DRC, LVS | clean | pass | S3 |
 | Antennas | clean | the kit has no antenna rules | S3 |
 | Detailed route, time and memory | within one session | 2 h 49 min, 35.2 GB on 11 threads, no marker left (R5); 2 h 55 min with 28 min held, 34.9 GB, no marker left (R6) | R5, R6 |

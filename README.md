@@ -28,9 +28,10 @@ The ECO stage now routes only the nets that its repair touched, on a
 scratch copy that holds every other net as fixed metal: 76 nets in 8
 minutes on R5 (run E5), where the earlier stage's route went over the
 whole block. The flow of commit 108d51f, with the new clock step, routed
-to no marker in route R6 (2 h 55 min with 28 min held, 34.9 GB), and
-``make signoff`` on it (with the ECO stage of commit 342e6e5) was still
-running when this was written (run S6).
+to no marker in route R6 (2 h 55 min with 28 min held, 34.9 GB). Its
+``make signoff`` stopped with the working session in the first ECO
+round, whose scratch route was left with one marker (run E10), so no
+sign-off run has measured the current flow.
 
 ## Targets and results
 
@@ -138,9 +139,8 @@ and the flow side by side (run P9, 24 min 29 s).
 
 Open, each with its figure and its cause in runs/runs.rst. The pending
 list holds the project's clock check alone: the sign-off misses below
-were measured on F3, a route without the ECO rounds, and the current
-flow's sign-off figures come from run S6, which was running when this was
-written.
+were measured on F3, a route without the ECO rounds, and no sign-off run
+has yet measured the current flow with its ECO stage.
 
 - Sign-off on the new route: run S4 on F3 ended with the working
   session after 17 checks (lvs, equiv, structure, crossings, grid,
@@ -164,7 +164,9 @@ written.
   list, makes its own guides, keeps the supply rules, and frees the
   neighbours' wires over changed cells (E6 to E9). On R6 the routed block
   reads setup +29.1 ps, hold -10.6 ps and 3 slew violations before the
-  ECO; no ECO result has been through sign-off yet.
+  ECO. Its first ECO round routed 603 nets to one marker that the held
+  metal keeps (E10); the stage must still free the nets that the
+  remaining markers name. No ECO result has been through sign-off yet.
 - Register clock skew is 82.8 ps at SS and 61.5 ps at FF on route R6
   against the project's 60 ps, the fourth routed miss (F1 101.5 ps, F2
   98.3 ps, F3 78.4 ps at SS). The tree without the gate chain (commit

@@ -135,7 +135,8 @@ in every mode at SS, TT and FF (run S3); DRC and LVS clean; IR drop,
 power, equivalence, gate-level simulation and crossings pass; the
 project's checks of utilization, Vt mix, scan chains, clock skew, scan
 flush and reset, each seen to fail on a doctored input; CI with the test
-and the flow side by side (run P9, 24 min 29 s).
+and the flow side by side (run P9, 24 min 29 s; P13 with the ECO merge
+cases, 38 min 15 s on four cores beside a route).
 
 Open, each with its figure and its cause in runs/runs.rst. The pending
 list holds the project's clock check alone: the sign-off misses below
@@ -149,10 +150,11 @@ has yet measured the current flow with its ECO stage.
   SIGNOFF FAIL.
 - Routing: S3 found 2 M4 spacing markers where the tag cache's way 1
   macros abutted way 0's. The ways now stand 2.016 um apart, reviewed
-  with the leaf steps (design review, GR-1 to GR-4), and route R5 ends
-  with no router marker in 2 h 49 min. Its first two passes still take
-  113 minutes, most of their markers M2 end-of-line keep-outs. Sign-off's
-  routing check has not been run on R5.
+  with the leaf steps (design review, GR-1 to GR-4), and routes R5 and
+  R6 end with no router marker (2 h 49 min, and 2 h 55 min with 28 min
+  held). Their first two passes still take about two hours, most of
+  their markers M2 end-of-line keep-outs. Sign-off's routing check has
+  run on neither.
 - Timing: on F3 sign-off reads setup -4.9 ps on one endpoint, hold
   -31.7 ps at SS and -19.5 ps at FF on port inputs (scan inputs to the
   first flop of their chain, ``l1t_wb_line``, ``reg_wdata``), and two

@@ -7,8 +7,10 @@
 # is special wiring that the routers take as fixed metal. A global route of
 # the touched nets gives the guides, with the flow's layers and capacity
 # adjustments, which a design read from DEF does not hold. Writes the
-# routed scratch design as 5_4_eco_routed.def for eco_merge.py. The routers
-# need no timing, so no Liberty or constraints are read.
+# routed scratch design as 5_4_eco_routed.def for eco_merge.py, but only
+# when no marker is left. Otherwise it writes the nets that the markers name
+# to 5_4_eco_marker_nets.txt, and the make recipe frees them and routes
+# again. The routers need no timing, so no Liberty or constraints are read.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(DMMU_FLOW)/setup.tcl
@@ -30,7 +32,10 @@ proc route_arguments {} {
   append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
   append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
   append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-  append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  # A marker that outlives the first passes stays: in the first ECO round
+  # on route R6 (run E10) one marker stood from pass 5 to pass 24. The passes
+  # are capped so that the nets it names can be freed in a new attempt.
+  lappend arguments -droute_end_iter $::env(DMMU_ECO_ROUTE_PASSES)
   # DETAILED_ROUTE_ARGS, ORFS's debugging setting, can cap the passes in a trial.
   if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
     set arguments $::env(DETAILED_ROUTE_ARGS)
@@ -52,9 +57,42 @@ proc count_markers {report} {
   return $count
 }
 
+# Nets that the markers name: each marker's line of sources lists
+# 'net:NAME' and 'inst:NAME' items, with the names as the database holds them.
+proc marker_nets {report} {
+  set names [dict create]
+  set channel [open $report r]
+  while {[gets $channel line] >= 0} {
+    set line [string trim $line]
+    if {![string match "srcs:*" $line]} {
+      continue
+    }
+    foreach item [split [string range $line 5 end] " "] {
+      if {[string match "net:*" $item]} {
+        dict set names [string range $item 4 end] 1
+      }
+    }
+  }
+  close $channel
+  return [dict keys $names]
+}
+
 set report [flow_report_file 5_eco_drc.rpt]
+file delete -force $::env(RESULTS_DIR)/5_4_eco_routed.def
 detailed_route -output_drc $report {*}[route_arguments]
-puts "eco_route: [count_markers $report] router markers left"
+set markers [count_markers $report]
+puts "eco_route: $markers router markers left"
+
+if {$markers > 0} {
+  set names [marker_nets $report]
+  set channel [open $::env(RESULTS_DIR)/5_4_eco_marker_nets.txt w]
+  foreach name $names {
+    puts $channel $name
+  }
+  close $channel
+  puts "eco_route: the markers name [llength $names] nets; no routed design written"
+  exit 0
+}
 
 if {![design_is_routed]} {
   error "eco_route: the touched nets are not all routed"

@@ -15,6 +15,8 @@
 #   DMMU_ECO_NETS  the touched nets, one name a line
 #   DMMU_ECO_CELLS the new, resized and moved cells, one name a line
 #   DMMU_ECO_OUT   the scratch design to write (.def)
+#   DMMU_ECO_FREE  optional: routed nets to free as well, one name a line
+#                  (the nets that an earlier attempt's markers named)
 #   DMMU_ECO_ROUTE the nets to route and merge back, written here: the
 #                  touched nets and the freed neighbours
 #
@@ -22,6 +24,10 @@
 # cell is freed too and routed again with the touched nets: held as fixed
 # metal, such a wire can short a new cell's pin, and the router could not
 # move it (2 M2 shorts left in the first ECO round of route R6).
+#
+# A marker that the router cannot clear names a held net as often as a
+# touched one, and a held net's metal cannot move. The make recipe then
+# frees the nets that the markers name (DMMU_ECO_FREE) and routes again.
 #
 # The scratch design leaves as DEF: the router stopped with a segmentation
 # fault in updateDbAccessPoints, as it wrote its result back, when it read
@@ -38,6 +44,19 @@ def read_touched(path):
     """Names of the nets that the router must route."""
     with open(path) as handle:
         return {line.strip() for line in handle if line.strip()}
+
+
+def read_free(block):
+    """Nets that an earlier attempt's markers named; each must be in the block."""
+    path = os.environ.get("DMMU_ECO_FREE", "")
+    if not path:
+        return set()
+    names = read_touched(path)
+    missing = [name for name in names if block.findNet(name) is None]
+    if missing:
+        print(f"eco_scratch: error: {len(missing)} nets to free are not in the block, first {missing[0]}")
+        sys.exit(1)
+    return names
 
 
 def wire_shapes(wire):
@@ -137,6 +156,7 @@ def main():
         sys.exit(1)
 
     cells = CellBoxes(block, read_touched(os.environ["DMMU_ECO_CELLS"]))
+    named = read_free(block)
     held = 0
     shapes = 0
     freed = []
@@ -154,7 +174,7 @@ def main():
                 unrouted.append(name)
             continue
         net_shapes = wire_shapes(net.getWire())
-        if over_changed_cell(net_shapes, cells):
+        if name in named or over_changed_cell(net_shapes, cells):
             odb.dbWire_destroy(net.getWire())
             freed.append(name)
             continue
@@ -164,8 +184,8 @@ def main():
         print(f"eco_scratch: error: {len(unrouted)} untouched nets have no wire, first {unrouted[0]}")
         sys.exit(1)
 
-    print(f"eco_scratch: {len(touched)} touched nets and {len(freed)} nets with metal over "
-          f"the {cells.count} changed cells to route; "
+    print(f"eco_scratch: {len(touched)} touched nets and {len(freed)} freed nets "
+          f"(metal over the {cells.count} changed cells, or {len(named)} named by markers) to route; "
           f"{held} nets held as special wiring with {shapes} shapes")
     with open(os.environ["DMMU_ECO_ROUTE"], "w") as handle:
         for name in sorted(touched) + sorted(freed):

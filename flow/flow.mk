@@ -82,7 +82,7 @@ FLOW_ECO_STEPS := $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/eco
                   $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_merge.py $(FLOW_DIR)/eco_read.tcl
 
 $(FLOW_KEYS)/eco.key: $(FLOW_KEYS)/route.done FORCE
-	@$(call flow_key,route,$(FLOW_OUT)/5_3_fillcell.odb $(FLOW_OUT)/5_1_grt.sdc $(FLOW_LIBRARY) $(FLOW_CONSTRAINTS) $(FLOW_ECO_STEPS))
+	@$(call flow_key,eco,$(FLOW_OUT)/5_3_fillcell.odb $(FLOW_OUT)/5_1_grt.sdc $(FLOW_LIBRARY) $(FLOW_CONSTRAINTS) $(FLOW_ECO_STEPS))
 
 $(FLOW_KEYS)/final.key: $(FLOW_KEYS)/eco.done FORCE
 	@$(call flow_key,final,$(FLOW_OUT)/5_route.odb $(FLOW_OUT)/5_route.sdc $(FLOW_LIBRARY))
@@ -141,15 +141,35 @@ $(FLOW_KEYS)/eco.done: $(FLOW_KEYS)/eco.key
 	$(ORFS) do-5_route.sdc
 	touch $@
 
-# One round's route of the touched nets and its merge into 5_route.odb
-ECO_ROUND ?= 1
+# One round's route of the touched nets and its merge into 5_route.odb.
+# An attempt that leaves markers frees the held nets that they name and
+# routes again, up to ECO_ROUTE_ATTEMPTS; the merge takes a clean route only.
+ECO_ROUND            ?= 1
+ECO_ROUTE_ATTEMPTS   ?= 3
+ECO_ROUTE_PASSES     ?= 12
+ECO_FREE             := $(FLOW_OUT)/5_4_eco_free.txt
+ECO_MARKER_NETS      := $(FLOW_OUT)/5_4_eco_marker_nets.txt
+
 .PHONY: eco-route
 eco-route:
-	DMMU_ECO_IN=$(FLOW_OUT)/5_4_eco_repaired.odb DMMU_ECO_NETS=$(ECO_NETS) \
-	  DMMU_ECO_CELLS=$(FLOW_OUT)/5_4_eco_cells.txt DMMU_ECO_ROUTE=$(FLOW_OUT)/5_4_eco_route_nets.txt \
-	  DMMU_ECO_OUT=$(FLOW_OUT)/5_4_eco_scratch.def \
-	  openroad -python -no_init -no_splash $(FLOW_DIR)/eco_scratch.py
-	$(ORFS) RUN_SCRIPT=$(FLOW_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route_$(ECO_ROUND) run
+	rm -f $(ECO_FREE) $(ECO_MARKER_NETS)
+	touch $(ECO_FREE)
+	for attempt in $$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
+	  rm -f $(ECO_MARKER_NETS); \
+	  DMMU_ECO_IN=$(FLOW_OUT)/5_4_eco_repaired.odb DMMU_ECO_NETS=$(ECO_NETS) \
+	    DMMU_ECO_CELLS=$(FLOW_OUT)/5_4_eco_cells.txt DMMU_ECO_FREE=$(ECO_FREE) \
+	    DMMU_ECO_ROUTE=$(FLOW_OUT)/5_4_eco_route_nets.txt DMMU_ECO_OUT=$(FLOW_OUT)/5_4_eco_scratch.def \
+	    openroad -python -no_init -no_splash $(FLOW_DIR)/eco_scratch.py || exit 1; \
+	  $(ORFS) DMMU_ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) RUN_SCRIPT=$(FLOW_DIR)/eco_route.tcl \
+	    RUN_LOG_NAME_STEM=5_5_eco_route_$(ECO_ROUND)_$$attempt run || exit 1; \
+	  if [ -s $(FLOW_OUT)/5_4_eco_routed.def ]; then break; fi; \
+	  test -s $(ECO_MARKER_NETS) || { echo "eco-route: markers left that name no net"; exit 1; }; \
+	  before=$$(sort -u $(ECO_FREE) | wc -l); \
+	  sort -u $(ECO_FREE) $(ECO_MARKER_NETS) -o $(ECO_FREE); \
+	  after=$$(wc -l < $(ECO_FREE)); \
+	  echo "eco-route: round $(ECO_ROUND) attempt $$attempt left markers; $$after nets to free (was $$before)"; \
+	done
+	test -s $(FLOW_OUT)/5_4_eco_routed.def || { echo "eco-route: markers left after $(ECO_ROUTE_ATTEMPTS) attempts"; exit 1; }
 	python3 $(FLOW_DIR)/eco_merge.py $(FLOW_OUT)/5_4_eco_repaired.def \
 	  $(FLOW_OUT)/5_4_eco_routed.def $(FLOW_OUT)/5_4_eco_route_nets.txt $(FLOW_OUT)/5_4_eco_merged.def
 	$(ORFS) RUN_SCRIPT=$(FLOW_DIR)/eco_read.tcl RUN_LOG_NAME_STEM=5_6_eco_read_$(ECO_ROUND) run

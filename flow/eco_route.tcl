@@ -9,8 +9,9 @@
 # adjustments, which a design read from DEF does not hold. Writes the
 # routed scratch design as 5_4_eco_routed.def for eco_merge.py, but only
 # when no marker is left. Otherwise it writes the nets that the markers name
-# to 5_4_eco_marker_nets.txt, and the make recipe frees them and routes
-# again. The routers need no timing, so no Liberty or constraints are read.
+# to 5_4_eco_marker_nets.txt and their boxes to 5_4_eco_marker_boxes.txt,
+# and the make recipe frees those nets and the held nets around the boxes
+# and routes again. The routers need no timing, so no Liberty or constraints are read.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(DMMU_FLOW)/setup.tcl
@@ -77,6 +78,30 @@ proc marker_nets {report} {
   return [dict keys $names]
 }
 
+# Each marker's box and layer, one line each: layer x1 y1 x2 y2 in um
+proc marker_boxes {report} {
+  set boxes {}
+  set channel [open $report r]
+  while {[gets $channel line] >= 0} {
+    set pattern {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)}
+    if {[regexp $pattern $line -> x1 y1 x2 y2 layer]} {
+      lappend boxes "$layer $x1 $y1 $x2 $y2"
+    } elseif {[string match "*bbox*" $line]} {
+      error "eco_route: marker box not understood: $line"
+    }
+  }
+  close $channel
+  return $boxes
+}
+
+proc write_lines {path lines} {
+  set channel [open $path w]
+  foreach line $lines {
+    puts $channel $line
+  }
+  close $channel
+}
+
 set report [flow_report_file 5_eco_drc.rpt]
 file delete -force $::env(RESULTS_DIR)/5_4_eco_routed.def
 detailed_route -output_drc $report {*}[route_arguments]
@@ -85,11 +110,12 @@ puts "eco_route: $markers router markers left"
 
 if {$markers > 0} {
   set names [marker_nets $report]
-  set channel [open $::env(RESULTS_DIR)/5_4_eco_marker_nets.txt w]
-  foreach name $names {
-    puts $channel $name
+  set boxes [marker_boxes $report]
+  if {[llength $boxes] != $markers} {
+    error "eco_route: $markers markers but [llength $boxes] boxes in $report"
   }
-  close $channel
+  write_lines $::env(RESULTS_DIR)/5_4_eco_marker_nets.txt $names
+  write_lines $::env(RESULTS_DIR)/5_4_eco_marker_boxes.txt $boxes
   puts "eco_route: the markers name [llength $names] nets; no routed design written"
   exit 0
 }

@@ -17,6 +17,9 @@
 #   DMMU_ECO_OUT   the scratch design to write (.def)
 #   DMMU_ECO_FREE  optional: routed nets to free as well, one name a line
 #                  (the nets that an earlier attempt's markers named)
+#   DMMU_ECO_AREAS optional: earlier markers' boxes, 'layer x1 y1 x2 y2'
+#                  in um a line; every held net with metal within
+#                  AREA_MARGIN of one is freed
 #   DMMU_ECO_ROUTE the nets to route and merge back, written here: the
 #                  touched nets and the freed neighbours
 #
@@ -27,7 +30,11 @@
 #
 # A marker that the router cannot clear names a held net as often as a
 # touched one, and a held net's metal cannot move. The make recipe then
-# frees the nets that the markers name (DMMU_ECO_FREE) and routes again.
+# frees the nets that the markers name (DMMU_ECO_FREE) and every held net
+# with metal near a marker (DMMU_ECO_AREAS), and routes again. The area
+# matters where a marker names a supply net and a net that is already
+# routed: in the first ECO round on route R6 a freed clock net stayed short
+# to a VDD via stack on M3, with held wires on its other sides (run E11).
 #
 # The scratch design leaves as DEF: the router stopped with a segmentation
 # fault in updateDbAccessPoints, as it wrote its result back, when it read
@@ -113,6 +120,44 @@ class CellBoxes:
         return False
 
 
+class MarkerAreas(CellBoxes):
+    """Earlier markers' boxes, grown by AREA_MARGIN, binned for lookup."""
+
+    AREA_MARGIN = 2.0
+
+    def __init__(self, block):
+        self.bins = {}
+        self.count = 0
+        path = os.environ.get("DMMU_ECO_AREAS", "")
+        if not path:
+            return
+        scale = block.getDbUnitsPerMicron()
+        margin = int(self.AREA_MARGIN * scale)
+        with open(path) as handle:
+            for line in handle:
+                fields = line.split()
+                if not fields:
+                    continue
+                if len(fields) != 5:
+                    print(f"eco_scratch: error: marker box not understood: {line.strip()}")
+                    sys.exit(1)
+                x1, y1, x2, y2 = (int(round(float(value) * scale)) for value in fields[1:])
+                rect = (x1 - margin, y1 - margin, x2 + margin, y2 + margin)
+                for key in self.keys(*rect):
+                    self.bins.setdefault(key, []).append(rect)
+                self.count += 1
+
+
+def near_marker(shapes, areas):
+    """Whether a wire has metal or a via within the margin of a marker."""
+    if not areas.count:
+        return False
+    for box, _layer, _via in shapes:
+        if areas.overlaps(box.xMin(), box.yMin(), box.xMax(), box.yMax()):
+            return True
+    return False
+
+
 PIN_LAYERS = ("M1", "V1", "M2")
 
 
@@ -157,6 +202,7 @@ def main():
 
     cells = CellBoxes(block, read_touched(os.environ["DMMU_ECO_CELLS"]))
     named = read_free(block)
+    areas = MarkerAreas(block)
     held = 0
     shapes = 0
     freed = []
@@ -174,7 +220,7 @@ def main():
                 unrouted.append(name)
             continue
         net_shapes = wire_shapes(net.getWire())
-        if name in named or over_changed_cell(net_shapes, cells):
+        if name in named or near_marker(net_shapes, areas) or over_changed_cell(net_shapes, cells):
             odb.dbWire_destroy(net.getWire())
             freed.append(name)
             continue
@@ -185,7 +231,8 @@ def main():
         sys.exit(1)
 
     print(f"eco_scratch: {len(touched)} touched nets and {len(freed)} freed nets "
-          f"(metal over the {cells.count} changed cells, or {len(named)} named by markers) to route; "
+          f"(metal over the {cells.count} changed cells, named by markers ({len(named)}), "
+          f"or near {areas.count} markers) to route; "
           f"{held} nets held as special wiring with {shapes} shapes")
     with open(os.environ["DMMU_ECO_ROUTE"], "w") as handle:
         for name in sorted(touched) + sorted(freed):

@@ -142,36 +142,44 @@ $(FLOW_KEYS)/eco.done: $(FLOW_KEYS)/eco.key
 	touch $@
 
 # One round's route of the touched nets and its merge into 5_route.odb.
-# An attempt that leaves markers frees the held nets that they name and
-# routes again, up to ECO_ROUTE_ATTEMPTS; the merge takes a clean route only.
+# An attempt that leaves markers frees the held nets that they name, and
+# the held nets around them, and routes again, up to ECO_ROUTE_ATTEMPTS. An
+# attempt that would free no further net stops the stage, since the router
+# would give the same result. The merge takes a clean route only.
 ECO_ROUND            ?= 1
 ECO_ROUTE_ATTEMPTS   ?= 3
 ECO_ROUTE_PASSES     ?= 12
 ECO_FREE             := $(FLOW_OUT)/5_4_eco_free.txt
+ECO_AREAS            := $(FLOW_OUT)/5_4_eco_areas.txt
+ECO_ROUTE_LIST       := $(FLOW_OUT)/5_4_eco_route_nets.txt
 ECO_MARKER_NETS      := $(FLOW_OUT)/5_4_eco_marker_nets.txt
+ECO_MARKER_BOXES     := $(FLOW_OUT)/5_4_eco_marker_boxes.txt
 
 .PHONY: eco-route
 eco-route:
-	rm -f $(ECO_FREE) $(ECO_MARKER_NETS)
-	touch $(ECO_FREE)
+	rm -f $(ECO_FREE) $(ECO_AREAS) $(ECO_ROUTE_LIST) $(ECO_ROUTE_LIST).previous
+	touch $(ECO_FREE) $(ECO_AREAS)
 	for attempt in $$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
-	  rm -f $(ECO_MARKER_NETS); \
+	  rm -f $(ECO_MARKER_NETS) $(ECO_MARKER_BOXES); \
 	  DMMU_ECO_IN=$(FLOW_OUT)/5_4_eco_repaired.odb DMMU_ECO_NETS=$(ECO_NETS) \
-	    DMMU_ECO_CELLS=$(FLOW_OUT)/5_4_eco_cells.txt DMMU_ECO_FREE=$(ECO_FREE) \
-	    DMMU_ECO_ROUTE=$(FLOW_OUT)/5_4_eco_route_nets.txt DMMU_ECO_OUT=$(FLOW_OUT)/5_4_eco_scratch.def \
+	    DMMU_ECO_CELLS=$(FLOW_OUT)/5_4_eco_cells.txt DMMU_ECO_FREE=$(ECO_FREE) DMMU_ECO_AREAS=$(ECO_AREAS) \
+	    DMMU_ECO_ROUTE=$(ECO_ROUTE_LIST) DMMU_ECO_OUT=$(FLOW_OUT)/5_4_eco_scratch.def \
 	    openroad -python -no_init -no_splash $(FLOW_DIR)/eco_scratch.py || exit 1; \
+	  if [ -e $(ECO_ROUTE_LIST).previous ] && cmp -s $(ECO_ROUTE_LIST) $(ECO_ROUTE_LIST).previous; then \
+	    echo "eco-route: the markers of attempt $$(( attempt - 1 )) free no further net"; exit 1; \
+	  fi; \
+	  cp $(ECO_ROUTE_LIST) $(ECO_ROUTE_LIST).previous; \
 	  $(ORFS) DMMU_ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) RUN_SCRIPT=$(FLOW_DIR)/eco_route.tcl \
 	    RUN_LOG_NAME_STEM=5_5_eco_route_$(ECO_ROUND)_$$attempt run || exit 1; \
 	  if [ -s $(FLOW_OUT)/5_4_eco_routed.def ]; then break; fi; \
-	  test -s $(ECO_MARKER_NETS) || { echo "eco-route: markers left that name no net"; exit 1; }; \
-	  before=$$(sort -u $(ECO_FREE) | wc -l); \
+	  test -s $(ECO_MARKER_BOXES) || { echo "eco-route: markers left without a box"; exit 1; }; \
 	  sort -u $(ECO_FREE) $(ECO_MARKER_NETS) -o $(ECO_FREE); \
-	  after=$$(wc -l < $(ECO_FREE)); \
-	  echo "eco-route: round $(ECO_ROUND) attempt $$attempt left markers; $$after nets to free (was $$before)"; \
+	  cat $(ECO_MARKER_BOXES) >> $(ECO_AREAS); \
+	  echo "eco-route: round $(ECO_ROUND) attempt $$attempt left $$(wc -l < $(ECO_MARKER_BOXES)) markers"; \
 	done
 	test -s $(FLOW_OUT)/5_4_eco_routed.def || { echo "eco-route: markers left after $(ECO_ROUTE_ATTEMPTS) attempts"; exit 1; }
 	python3 $(FLOW_DIR)/eco_merge.py $(FLOW_OUT)/5_4_eco_repaired.def \
-	  $(FLOW_OUT)/5_4_eco_routed.def $(FLOW_OUT)/5_4_eco_route_nets.txt $(FLOW_OUT)/5_4_eco_merged.def
+	  $(FLOW_OUT)/5_4_eco_routed.def $(ECO_ROUTE_LIST) $(FLOW_OUT)/5_4_eco_merged.def
 	$(ORFS) RUN_SCRIPT=$(FLOW_DIR)/eco_read.tcl RUN_LOG_NAME_STEM=5_6_eco_read_$(ECO_ROUND) run
 
 $(FLOW_KEYS)/final.done: $(FLOW_KEYS)/final.key

@@ -46,8 +46,30 @@ proc cell_states {} {
   return $states
 }
 
+# Nets as routed: name -> their pins. The repair can change a net without
+# changing a cell on it (a removed buffer joins two nets), and in the second
+# ECO round on R6 a net kept its pins but lost its wire (run E11).
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[flow_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend names [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
 remove_fillers
 set before [cell_states]
+set nets_before [net_pins]
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -102,6 +124,7 @@ check_placement -verbose
 # the cell states leave out, keep their nets' wires (run E5 first touched
 # the 4,327 nets of every macro pin).
 set touched [dict create]
+set nets_after [net_pins]
 set moved_cells {}
 foreach inst [[flow_block] getInsts] {
   if {[[$inst getMaster] getType] ne "CORE"} {
@@ -119,6 +142,37 @@ foreach inst [[flow_block] getInsts] {
     }
   }
 }
+# Every other net whose pins changed, or that has two pins or more and no
+# wire, is routed again too.
+set changed_nets 0
+set lost_wires 0
+foreach net [[flow_block] getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {[dict exists $touched $name]} {
+    continue
+  }
+  set pin_count [llength [dict get $nets_after $name]]
+  set changed_pins [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [dict get $nets_after $name]}]
+  if {$changed_pins && $pin_count < 2} {
+    # Nothing to route: a wire left on it would be dangling metal.
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: net $name keeps $pin_count pins and no wire"
+  } elseif {$changed_pins} {
+    incr changed_nets
+    puts "eco: net $name changed its pins without a changed cell"
+    dict set touched $name $net
+  } elseif {[$net getWire] eq "NULL" && $pin_count > 1} {
+    incr lost_wires
+    puts "eco: net $name has lost its wire"
+    dict set touched $name $net
+  }
+}
+puts $eco_report "nets with changed pins and no changed cell: $changed_nets, nets without a wire: $lost_wires"
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

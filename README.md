@@ -24,14 +24,16 @@ SIGNOFF FAIL, with the open items below. Sign-off run S4 on F3 ended with
 the working session after 17 of its checks, before routing, drc and
 clocks.
 
-The ECO stage now routes only the nets that its repair touched, on a
-scratch copy that holds every other net as fixed metal: 76 nets in 8
-minutes on R5 (run E5), where the earlier stage's route went over the
-whole block. The flow of commit 108d51f, with the new clock step, routed
-to no marker in route R6 (2 h 55 min with 28 min held, 34.9 GB). Its
-``make signoff`` stopped with the working session in the first ECO
-round, whose scratch route was left with one marker (run E10), so no
-sign-off run has measured the current flow.
+The latest whole run is S6: ``make signoff`` from a clean clone of commit
+d19fb44, the flow from synthesis to sign-off in 3 h 36 min on this
+machine (detailed route 53 min, 35.5 GB). Its verdict is SIGNOFF FAIL:
+slack, electrical and clocks pass for the first time, and routing, drc
+and lvs fail on the database that the ECO stage reads back from DEF
+(21,167 M2 minimum-area and 22,310 V1 enclosure markers on nets that the
+ECO did not touch, and 19 wires missing from the GDS). The ECO repair
+also runs on wire load models, not on the extracted parasitics (EST-0027
+in its log). Both are open (runs/runs.rst, R7 and S6). The project's
+checks did not run in S6.
 
 ## Targets and results
 

@@ -37,8 +37,8 @@ early: global-place
 floorcheck: global-place
 	$(CI_FLOORCHECK)
 
-# The checks run, and any one fails the branch. The ECO merge cases need
-# no database and take a second.
+# The checks run, and any one fails the branch. The ECO merge cases build
+# their own small database from the platform's LEFs and take seconds.
 ci-flow: global-place
 	status=0; \
 	$(FLOW_CHECK) eco-faults || status=1; \

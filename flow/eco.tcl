@@ -29,6 +29,12 @@ set round $::env(DMMU_ECO_ROUND)
 set eco_report [open [flow_report_file eco.txt] [expr {$round == 1 ? "w" : "a"}]]
 puts $eco_report "round $round, from $::env(DMMU_ECO_FROM)"
 
+# The resizer estimates the nets that its repairs change from the placement
+# source. Without a source it took wire load models (EST-0027 in every round
+# of run S6), so a new net looked free of wire until it was routed, and
+# setup fell from +12.6 to -82.1 ps over round 1. The extracted parasitics,
+# read after the estimate, stand on every net that the repair leaves alone.
+estimate_parasitics -placement
 time_routed_design
 log_figures "routed"
 
@@ -216,7 +222,6 @@ close $cells_out
 
 if {[dict size $touched]} {
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
-  write_def $::env(RESULTS_DIR)/5_4_eco_repaired.def
 } else {
   puts $eco_report "no cell changed: the route stands as it was"
   puts "eco: no cell changed, no routing"

@@ -58,24 +58,3 @@ proc read_physical_design {def_file} {
   }
   read_def $::env(RESULTS_DIR)/$def_file
 }
-
-# The rules that connect every cell's supply pins live in the database, and
-# a design read from DEF has none: without them the fillers of a later ECO
-# round, and the cells that the final stage connects, get no supply. They
-# are copied from another database of the same design.
-proc copy_global_connections {odb_file} {
-  set source_db [odb::dbDatabase_create]
-  odb::read_db $source_db $::env(RESULTS_DIR)/$odb_file
-  set rules [[[$source_db getChip] getBlock] getGlobalConnects]
-  if {![llength $rules]} {
-    error "$odb_file holds no global connection rules"
-  }
-  foreach rule $rules {
-    set net [$rule getNet]
-    set supply [expr {[$net getSigType] eq "GROUND" ? "-ground" : "-power"}]
-    add_global_connection -net [$net getName] -inst_pattern [$rule getInstPattern] \
-      -pin_pattern [$rule getPinPattern] $supply
-  }
-  odb::dbDatabase_destroy $source_db
-  return [llength $rules]
-}

@@ -66,6 +66,39 @@ def read_free(block):
     return names
 
 
+def patch_shapes(wire):
+    """The router's patches of a wire, as (box, layer, None). The path
+    iterator leaves them out, and the scratch routes of run S6 saw none of
+    the held nets' minimum-area patches. A patch's four offsets count from
+    the point before it, on the layer reached there, and are the data of
+    its own entry and the three after it."""
+    shapes = []
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    layer = None
+    point = None
+    while True:
+        opcode = decoder.next()
+        if opcode == decoder.END_DECODE:
+            break
+        if opcode in (decoder.PATH, decoder.JUNCTION, decoder.SHORT, decoder.VWIRE):
+            layer = decoder.getLayer()
+        elif opcode == decoder.POINT:
+            point = decoder.getPoint()
+        elif opcode == decoder.POINT_EXT:
+            point = decoder.getPoint_ext()[:2]
+        elif opcode in (decoder.VIA, decoder.TECH_VIA):
+            via = decoder.getTechVia() if opcode == decoder.TECH_VIA else decoder.getVia()
+            bottom = via.getBottomLayer()
+            layer = via.getTopLayer() if layer.getName() == bottom.getName() else bottom
+        elif opcode == decoder.RECT:
+            index = decoder.getJunctionId()
+            dx1, dy1, dx2, dy2 = (wire.getData(index + offset) for offset in range(4))
+            box = odb.Rect(point[0] + dx1, point[1] + dy1, point[0] + dx2, point[1] + dy2)
+            shapes.append((box, layer, None))
+    return shapes
+
+
 def wire_shapes(wire):
     """The routed shapes of a wire: (box, layer, None) or (box, None, (via, x, y))."""
     shapes = []
@@ -85,7 +118,7 @@ def wire_shapes(wire):
                 shapes.append((box, None, (via, x, y)))
             else:
                 shapes.append((box, shape.getTechLayer(), None))
-    return shapes
+    return shapes + patch_shapes(wire)
 
 
 class CellBoxes:

@@ -178,8 +178,8 @@ eco-route:
 	  echo "eco-route: round $(ECO_ROUND) attempt $$attempt left $$(wc -l < $(ECO_MARKER_BOXES)) markers"; \
 	done
 	test -s $(FLOW_OUT)/5_4_eco_routed.def || { echo "eco-route: markers left after $(ECO_ROUTE_ATTEMPTS) attempts"; exit 1; }
-	python3 $(FLOW_DIR)/eco_merge.py $(FLOW_OUT)/5_4_eco_repaired.def \
-	  $(FLOW_OUT)/5_4_eco_routed.def $(ECO_ROUTE_LIST) $(FLOW_OUT)/5_4_eco_merged.def
+	openroad -python -no_init -no_splash -exit $(FLOW_DIR)/eco_merge.py $(FLOW_OUT)/5_4_eco_repaired.odb \
+	  $(FLOW_OUT)/5_4_eco_routed.def $(ECO_ROUTE_LIST) $(FLOW_OUT)/5_4_eco_merged.odb
 	$(ORFS) RUN_SCRIPT=$(FLOW_DIR)/eco_read.tcl RUN_LOG_NAME_STEM=5_6_eco_read_$(ECO_ROUND) run
 
 $(FLOW_KEYS)/final.done: $(FLOW_KEYS)/final.key
@@ -322,26 +322,38 @@ check-faults:
 	  > $(FAULT_WORK)/clock_tree.log 2>&1 || true
 	@$(call fault_seen,$(FAULT_WORK)/clock_tree.log,macro clock *u_pipe0,DTLB macros of pipe 0 on a bitmap clock net)
 
-# The ECO merge on small DEF cases: it takes the touched nets' wires and
-# the scratch route's vias, and stops on a touched net that a DEF lacks or
-# that the scratch route left without wires.
-ECO_CASES := tests/cases/eco
-eco_merge_case = python3 $(FLOW_DIR)/eco_merge.py $(ECO_CASES)/repaired.def $(ECO_CASES)/routed.def \
-                   $(ECO_CASES)/$(1) $(FAULT_WORK)/eco_$(basename $(1)).def > $(FAULT_WORK)/eco_$(basename $(1)).log 2>&1
+# The ECO merge on small cases of ASAP7 cells: it takes the routed nets'
+# wires, patches and generated vias from the scratch DEF, keeps the held
+# net's wire, and stops on a net that a design lacks or that the scratch
+# route left without wires. The repaired design is made a database first,
+# as in the stage.
+ECO_CASES    := tests/cases/eco
+ECO_CASE_LEF := $(FLOW_HOME)/platforms/asap7/lef
+ECO_CASE_ODB := $(FAULT_WORK)/eco_repaired.odb
+
+eco_case_tcl = printf 'read_lef $(ECO_CASE_LEF)/asap7_tech_1x_201209.lef\nread_lef $(ECO_CASE_LEF)/asap7sc7p5t_28_R_1x_220121a.lef\n$(1)\n' \
+                 > $(FAULT_WORK)/eco_case.tcl && $(OPENROAD_RUN) $(FAULT_WORK)/eco_case.tcl > $(FAULT_WORK)/eco_case.log 2>&1
+eco_merge_case = openroad -python -no_init -no_splash -exit $(FLOW_DIR)/eco_merge.py $(ECO_CASE_ODB) $(ECO_CASES)/routed.def \
+                   $(ECO_CASES)/$(1) $(FAULT_WORK)/eco_$(basename $(1)).odb > $(FAULT_WORK)/eco_$(basename $(1)).log 2>&1
 
 .PHONY: eco-faults
 eco-faults:
 	@mkdir -p $(FAULT_WORK)
+	$(call eco_case_tcl,read_def $(ECO_CASES)/repaired.def\nwrite_db $(ECO_CASE_ODB))
 	$(call eco_merge_case,nets.txt)
-	grep -q 'ROUTED M2 ( 7000 7000 )' $(FAULT_WORK)/eco_nets.def
+	$(call eco_case_tcl,read_db $(FAULT_WORK)/eco_nets.odb\nwrite_def $(FAULT_WORK)/eco_nets.def)
+	grep -q 'ROUTED M2 ( 7000 7000 ) ( 8000 \* )' $(FAULT_WORK)/eco_nets.def
+	grep -q 'ROUTED M2 ( 5000 5000 ) ( 6000 \* ) via_b' $(FAULT_WORK)/eco_nets.def
+	grep -q 'NEW M2 ( 5000 5000 ) RECT ( -40 -9 0 9 )' $(FAULT_WORK)/eco_nets.def
 	grep -q 'via_b + RECT' $(FAULT_WORK)/eco_nets.def
-	grep -q 'ROUTED M2 ( 1000 1000 )' $(FAULT_WORK)/eco_nets.def
-	@echo "eco merge case passed: touched nets and vias taken, held net kept"
-	@if $(call eco_merge_case,nets_missing.txt); then echo "fault missed: a touched net missing"; exit 1; fi
-	@grep -q 'touched net missing is missing' $(FAULT_WORK)/eco_nets_missing.log
-	@echo "fault seen: a touched net missing from the DEF"
-	@if $(call eco_merge_case,nets_unrouted.txt); then echo "fault missed: a touched net left unrouted"; exit 1; fi
-	@grep -q 'touched net unrouted has no routing' $(FAULT_WORK)/eco_nets_unrouted.log
-	@echo "fault seen: a touched net left unrouted by the scratch route"
+	grep -q 'ROUTED M2 ( 1000 1000 ) ( 3000 \* )' $(FAULT_WORK)/eco_nets.def
+	grep -q 'NEW M2 ( 1000 1000 ) RECT ( -40 -9 0 9 )' $(FAULT_WORK)/eco_nets.def
+	@echo "eco merge case passed: routed nets, patch and via taken, held net kept"
+	@if $(call eco_merge_case,nets_missing.txt); then echo "fault missed: a routed net missing"; exit 1; fi
+	@grep -q 'net missing is missing from a design' $(FAULT_WORK)/eco_nets_missing.log
+	@echo "fault seen: a net to merge missing from the designs"
+	@if $(call eco_merge_case,nets_unrouted.txt); then echo "fault missed: a net left unrouted"; exit 1; fi
+	@grep -q 'net unrouted has no routing in the scratch design' $(FAULT_WORK)/eco_nets_unrouted.log
+	@echo "fault seen: a net left unrouted by the scratch route"
 
 endif

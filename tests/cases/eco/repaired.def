@@ -4,15 +4,23 @@ BUSBITCHARS "[]" ;
 DESIGN eco_case ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 10000 10000 ) ;
-VIAS 1 ;
-    - via_a + RECT M1 ( -20 -20 ) ( 20 20 ) + RECT V1 ( -10 -10 ) ( 10 10 ) + RECT M2 ( -20 -20 ) ( 20 20 ) ;
-END VIAS
+COMPONENTS 7 ;
+    - u1 INVx1_ASAP7_75t_R + PLACED ( 1080 1080 ) N ;
+    - u2 INVx1_ASAP7_75t_R + PLACED ( 2700 1080 ) N ;
+    - u3 INVx1_ASAP7_75t_R + PLACED ( 4860 4860 ) N ;
+    - u4 INVx1_ASAP7_75t_R + PLACED ( 6480 6480 ) N ;
+    - u5 INVx1_ASAP7_75t_R + PLACED ( 7560 6480 ) N ;
+    - u6 INVx1_ASAP7_75t_R + PLACED ( 1080 8100 ) N ;
+    - u7 INVx1_ASAP7_75t_R + PLACED ( 2700 8100 ) N ;
+END COMPONENTS
 NETS 4 ;
     - held ( u1 A ) ( u2 Y ) + USE SIGNAL
       + ROUTED M2 ( 1000 1000 ) ( 3000 * )
-      NEW M3 ( 3000 1000 ) ( * 2000 ) ;
-    - touched ( u1 B ) ( u3 Y ) + USE SIGNAL ;
-    - bus\[1\] ( u4 A ) ( u5 Y ) + USE SIGNAL ;
+      NEW M2 ( 3000 1000 ) VIA23
+      NEW M3 ( 3000 1000 ) ( * 2000 )
+      NEW M2 ( 1000 1000 ) RECT ( -40 -9 0 9 ) ;
+    - touched ( u2 A ) ( u3 Y ) + USE SIGNAL ;
+    - bus[1] ( u4 A ) ( u5 Y ) + USE SIGNAL ;
     - unrouted ( u6 A ) ( u7 Y ) + USE SIGNAL ;
 END NETS
 END DESIGN

@@ -95,7 +95,7 @@ OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout and Python 3.
 | `make cases` | Regenerates tests/cases from the reference model. |
 | `make model` | Runs the Murphi protocol models (outside CI). |
 | `make place` | Synthesis, scan swap, floorplan, power grid and placement. |
-| `make cts`, `grt`, `route`, `eco`, `final` | Clock tree, global route, detailed route, the ECO stage on the routed database, and the final database with its GDS. The ECO stage repairs what misses on the extracted route, in up to three rounds, and routes only the touched nets, on a scratch copy that holds every other net as fixed metal. |
+| `make cts`, `grt`, `route`, `eco`, `final` | Clock tree, global route, detailed route, the ECO stage on the routed database, and the final database with its GDS. The ECO stage repairs what misses on the extracted route, in up to three rounds, and routes only the touched nets, on a scratch copy that holds every other net as fixed metal; their wires are then copied into the repaired database, so no other net leaves it. |
 | `make ci-flow`, `early`, `floorcheck` | What CI runs beside the test: the flow through global placement, `signoff run --early` and the floorplan check on that database. |
 | `make handoff` | GDS, LEF, Liberty for each corner, netlists, SPEF, SDC and pin order in build/handoff. |
 | `make pin-table`, `clock-insertion` | The committed pin table (doc/pin_order.csv) and the clock insertion delay at each corner, from the final database. |
@@ -106,7 +106,7 @@ OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout and Python 3.
 | `make bist-faults`, `bist-gate` | BIST with a stuck bit planted in each macro in turn, and BIST from both starts on the final netlist. |
 | `make timing-paths`, `make macro-inputs`, `make picture` | Worst setup and hold paths of each mode at each corner; clock offset, setup and hold slack and hold cells at each SRAM's inputs at SS and FF; a picture of the routed GDS. |
 | `make check-faults` | Each project check on a doctored database, which it must fail. |
-| `make eco-faults` | The ECO merge on small DEF cases (tests/cases/eco): it must take the touched nets and stop on a missing or unrouted one. |
+| `make eco-faults` | The ECO merge on small cases of ASAP7 cells (tests/cases/eco): it must take the routed nets' wires, patches and generated vias, keep a held net's wire, and stop on a missing or unrouted net. |
 
 The `signoff` command judges the design. The project's own checks cover only
 the targets that it does not measure.

@@ -29,12 +29,11 @@ set round $::env(DMMU_ECO_ROUND)
 set eco_report [open [flow_report_file eco.txt] [expr {$round == 1 ? "w" : "a"}]]
 puts $eco_report "round $round, from $::env(DMMU_ECO_FROM)"
 
-# The resizer estimates the nets that its repairs change from the placement
-# source. Without a source it took wire load models (EST-0027 in every round
-# of run S6), so a new net looked free of wire until it was routed, and
-# setup fell from +12.6 to -82.1 ps over round 1. The extracted parasitics,
-# read after the estimate, stand on every net that the repair leaves alone.
-estimate_parasitics -placement
+# The resizer has no parasitics source here and takes wire load models for
+# the nets that it changes (EST-0027). With 'estimate_parasitics -placement'
+# ahead of the extraction, the first setup repair on route R8 crashed in
+# the global router's getPinGridPositions, which rebuffering called with no
+# global route loaded (run E12).
 time_routed_design
 log_figures "routed"
 

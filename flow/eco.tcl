@@ -29,11 +29,12 @@ set round $::env(DMMU_ECO_ROUND)
 set eco_report [open [flow_report_file eco.txt] [expr {$round == 1 ? "w" : "a"}]]
 puts $eco_report "round $round, from $::env(DMMU_ECO_FROM)"
 
-# The resizer has no parasitics source here and takes wire load models for
-# the nets that it changes (EST-0027). With 'estimate_parasitics -placement'
-# ahead of the extraction, the first setup repair on route R8 crashed in
-# the global router's getPinGridPositions, which rebuffering called with no
-# global route loaded (run E12).
+# The resizer estimates the nets that its repairs change from the placement
+# source. Without a source it took wire load models (EST-0027 in every round
+# of run S6), so a new net looked free of wire until it was routed, and
+# setup fell from +12.6 to -82.1 ps over round 1. The extracted parasitics,
+# read after the estimate, stand on every net that the repair leaves alone.
+estimate_parasitics -placement
 time_routed_design
 log_figures "routed"
 
@@ -75,6 +76,14 @@ proc net_pins {} {
 remove_fillers
 set before [cell_states]
 set nets_before [net_pins]
+
+# Rebuffering asks the global router for the pins' grid positions. With no
+# global route loaded, the first setup repair on route R8 crashed there
+# (run E12). The incremental global route loads the database's guides, with
+# the flow's layers and adjustments, and ends after the legalization below.
+source $::env(FASTROUTE_TCL)
+source $::env(DMMU_FLOW)/grt_layers.tcl
+global_route -start_incremental -allow_congestion
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -123,6 +132,7 @@ foreach inst [[flow_block] getInsts] {
   }
 }
 check_placement -verbose
+global_route -end_incremental -allow_congestion
 
 # Every net on a new, resized or moved cell loses its wires and is routed
 # again. Only standard cells can change: macros, taps and end caps, which

@@ -29,6 +29,18 @@ set round $::env(DMMU_ECO_ROUND)
 set eco_report [open [flow_report_file eco.txt] [expr {$round == 1 ? "w" : "a"}]]
 puts $eco_report "round $round, from $::env(DMMU_ECO_FROM)"
 
+# Rebuffering asks the global router for the pins' grid positions. With no
+# global route loaded, the first setup repair on route R8 crashed there
+# (run E12). The incremental global route loads the database's guides, with
+# the flow's layers and adjustments, and ends after the legalization below.
+# The fillers go first, and the parasitics are set up after both: an edit of
+# the database between the estimate and the repair stopped round 2 of E12
+# with EST-0104 (inconsistent parasitics state).
+remove_fillers
+source $::env(FASTROUTE_TCL)
+source $::env(DMMU_FLOW)/grt_layers.tcl
+global_route -start_incremental -allow_congestion
+
 # The resizer estimates the nets that its repairs change from the placement
 # source. Without a source it took wire load models (EST-0027 in every round
 # of run S6), so a new net looked free of wire until it was routed, and
@@ -73,17 +85,8 @@ proc net_pins {} {
   return $pins
 }
 
-remove_fillers
 set before [cell_states]
 set nets_before [net_pins]
-
-# Rebuffering asks the global router for the pins' grid positions. With no
-# global route loaded, the first setup repair on route R8 crashed there
-# (run E12). The incremental global route loads the database's guides, with
-# the flow's layers and adjustments, and ends after the legalization below.
-source $::env(FASTROUTE_TCL)
-source $::env(DMMU_FLOW)/grt_layers.tcl
-global_route -start_incremental -allow_congestion
 
 # ----------------------------------------------------------------------------
 # Repair

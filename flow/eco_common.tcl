@@ -2,17 +2,31 @@
 # eco_common.tcl  Procedures of the ECO stage's scripts
 # ============================================================================
 
-# Sourced by eco.tcl, eco_route.tcl and eco_read.tcl, after setup.tcl. The figures of each
-# step go to the open channel ::eco_report as well as to the log.
+# Sourced by eco_extract.tcl, eco.tcl, eco_route.tcl and eco_read.tcl, after
+# setup.tcl. The figures of each step go to the open channel ::eco_report as
+# well as to the log.
 
 # ----------------------------------------------------------------------------
 # Parasitics from the route, for each corner
 # ----------------------------------------------------------------------------
+# extract_parasitics strips the router's patches from every wire of the
+# session's database. Run S6 and the third start of E12 wrote their ECO
+# databases after it, and sign-off found 20,909 M2 minimum-area and 22,099
+# V1 enclosure faults and no patch left. A session that writes a database
+# therefore never extracts before it writes: eco.tcl reads the SPEF that
+# eco_extract.tcl wrote in a session of its own, and eco_read.tcl extracts
+# only after it has written 5_route.odb.
 proc extract_route {} {
-  set spef [file join $::env(RESULTS_DIR) 5_eco.spef]
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+  write_spef [file join $::env(RESULTS_DIR) 5_eco.spef]
+}
+
+proc read_route_parasitics {} {
+  set spef [file join $::env(RESULTS_DIR) 5_eco.spef]
+  if {![file exists $spef]} {
+    error "eco: no extracted parasitics in $spef"
+  }
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
@@ -39,9 +53,9 @@ proc log_figures {label} {
 # which read_sdc picks from the parasitics loaded at that moment. Read
 # before the extraction, with no parasitics, it picked a register whose
 # arrival put the routed block's hold at -67.6 ps (run E1), where sign-off
-# read -16.4 ps (run S3). So the constraints are read after the extraction.
+# read -16.4 ps (run S3). So the constraints are read after the parasitics.
 proc time_routed_design {} {
-  extract_route
+  read_route_parasitics
   set ::clock_tree_built 1
   read_sdc $::env(DMMU_SDC)
   free_test_pins

@@ -23,8 +23,10 @@ if {![design_is_routed]} {
   error "eco_read: the merged design has unrouted nets"
 }
 
+# Written before the extraction, which strips the router's patches
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
+extract_route
 time_routed_design
 log_figures "after repair"
 close $eco_report
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -78,7 +78,7 @@ $(FLOW_KEYS)/grt.key: $(FLOW_KEYS)/cts.done FORCE
 $(FLOW_KEYS)/route.key: $(FLOW_KEYS)/grt.done FORCE
 	@$(call flow_key,route,$(FLOW_OUT)/5_1_grt.odb $(FLOW_OUT)/5_1_grt.sdc $(FLOW_LIBRARY))
 
-FLOW_ECO_STEPS := $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/eco_scratch.py \
+FLOW_ECO_STEPS := $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/eco_scratch.py \
                   $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_merge.py $(FLOW_DIR)/eco_read.tcl
 
 $(FLOW_KEYS)/eco.key: $(FLOW_KEYS)/route.done FORCE
@@ -117,7 +117,7 @@ $(FLOW_KEYS)/route.done: $(FLOW_KEYS)/route.key
 	touch $@
 
 # The last slew, setup and hold misses are repaired on the routed database,
-# with parasitics extracted from its wires (eco.tcl). The nets that the
+# with parasitics extracted from its wires (eco_extract.tcl, eco.tcl). The nets that the
 # repair touched are routed on a scratch copy that holds every other net as
 # fixed metal (eco_scratch.py, eco_route.tcl), and their wires are merged back
 # (eco_merge.py, eco_read.tcl). A round that repairs something is followed by
@@ -130,6 +130,8 @@ $(FLOW_KEYS)/eco.done: $(FLOW_KEYS)/eco.key
 	rm -f $(ECO_NETS) $(FLOW_OUT)/5_4_eco_*.odb $(FLOW_OUT)/5_4_eco_*.def $(FLOW_OUT)/5_route.odb
 	from=5_3_fillcell.odb; \
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  $(ORFS) DMMU_ECO_FROM=$$from RUN_SCRIPT=$(FLOW_DIR)/eco_extract.tcl \
+	    RUN_LOG_NAME_STEM=5_4_eco_extract_$$round run || exit 1; \
 	  $(ORFS) DMMU_ECO_FROM=$$from DMMU_ECO_ROUND=$$round RUN_SCRIPT=$(FLOW_DIR)/eco.tcl \
 	    RUN_LOG_NAME_STEM=5_4_eco_$$round run || exit 1; \
 	  if [ ! -s $(ECO_NETS) ]; then break; fi; \

@@ -17,23 +17,19 @@ at 800 MHz.
 The picture shows the GDS of run F3, M4 to M7 only: M4 blue, M5 red, M6
 green, M7 orange. The fill bus runs north-south through the corridor at 58%
 of the width. The design is not signed off. The RTL is frozen at commit
-c0d9863. The routed database F3 comes from a full detailed route with no
-marker left (run R5, flow of commit 89a5e9f) without the ECO stage. The
-last whole sign-off run with a verdict is S3, on the earlier route F2:
-SIGNOFF FAIL, with the open items below. Sign-off run S4 on F3 ended with
-the working session after 17 of its checks, before routing, drc and
-clocks.
+c0d9863.
 
-The latest whole run is S6: ``make signoff`` from a clean clone of commit
-d19fb44, the flow from synthesis to sign-off in 3 h 36 min on this
-machine (detailed route 53 min, 35.5 GB). Its verdict is SIGNOFF FAIL:
-slack, electrical and clocks pass for the first time, and routing, drc
-and lvs fail on the database that the ECO stage reads back from DEF
-(21,167 M2 minimum-area and 22,310 V1 enclosure markers on nets that the
-ECO did not touch, and 19 wires missing from the GDS). The ECO repair
-also runs on wire load models, not on the extracted parasitics (EST-0027
-in its log). Both are open (runs/runs.rst, R7 and S6). The project's
-checks did not run in S6.
+The latest whole runs are R8 and S7a: the flow from synthesis of commit
+d1ff65e to a detailed route with no marker (R8, 1 h 39 min), then
+``make signoff`` with the ECO stage of commit 126e745 (S7a). S7a's verdict
+is SIGNOFF FAIL with 25 checks passed: slack passes in every mode and
+corner (setup +26.4 ps at SS, hold +5.0 ps at FF), and so do electrical,
+clocks, IR drop (1.51%), power, equivalence and gate-level simulation.
+Routing, drc and lvs fail because the ECO stage ran ``extract_parasitics``
+before it wrote its databases, which strips every router patch (20,909 M2
+minimum-area and 22,099 V1 enclosure markers). Commit e05ec91 extracts
+in a session that writes no database; run S7 is that fix on R8
+(runs/runs.rst, W1, E12, S7a and S7).
 
 ## Targets and results
 

@@ -12,24 +12,25 @@ four tags with each line fill. A sweep engine clears revoked tags. The L2's
 macro has a BIST collar, and the flops are scanned. The block is flat in ASAP7
 at 800 MHz.
 
-![Routed layout, run F3](runs/layout_r5.png)
+![Routed layout, run S7](runs/layout_s7.png)
 
-The picture shows the GDS of run F3, M4 to M7 only: M4 blue, M5 red, M6
+The picture shows the GDS of run S7, M4 to M7 only: M4 blue, M5 red, M6
 green, M7 orange. The fill bus runs north-south through the corridor at 58%
-of the width. The design is not signed off. The RTL is frozen at commit
-c0d9863.
+of the width. The RTL is frozen at commit c0d9863.
 
-The latest whole runs are R8 and S7a: the flow from synthesis of commit
-d1ff65e to a detailed route with no marker (R8, 1 h 39 min), then
-``make signoff`` with the ECO stage of commit 126e745 (S7a). S7a's verdict
-is SIGNOFF FAIL with 25 checks passed: slack passes in every mode and
-corner (setup +26.4 ps at SS, hold +5.0 ps at FF), and so do electrical,
-clocks, IR drop (1.51%), power, equivalence and gate-level simulation.
-Routing, drc and lvs fail because the ECO stage ran ``extract_parasitics``
-before it wrote its databases, which strips every router patch (20,909 M2
-minimum-area and 22,099 V1 enclosure markers). Commit e05ec91 extracts
-in a session that writes no database; run S7 is that fix on R8
-(runs/runs.rst, W1, E12, S7a and S7).
+The design is not signed off. The latest whole run is S7: the flow from
+synthesis of commit d1ff65e to a detailed route with no marker (R8,
+1 h 39 min, detailed route 1 h 5 min at 35.2 GB on 11 threads), then
+``make signoff RECORD=--record`` with the ECO stage of commit e05ec91
+(ECO 1 h 9 min, sign-off 27 min). Its verdict is SIGNOFF FAIL with 26
+checks passed and two failed: routing (327 corner-spacing markers, 89 on
+M2 and 236 on M3) and drc (27 M2.S.6 and 84 M3.S.6 corner spacings in
+the sampled windows). Slack passes in every mode and corner (setup
++27.7 ps at SS, hold +5.0 ps at FF), and so do electrical, clocks, lvs,
+IR drop (1.51%), power, equivalence and gate-level simulation. The two
+failing items stand in signoff/pending. The project's checks did not run
+in S7, since ``make signoff`` stops at the verdict (runs/runs.rst, R8,
+W1, E12, S7a, E13 and S7).
 
 ## Targets and results
 
@@ -40,17 +41,20 @@ database taken to the final stage without the ECO. S3 is the whole
 sign-off run on F2 (runs/s3_signoff.txt, runs/s3_figures.txt,
 runs/signoff.csv). Runs C7, G5 and R5 are the flow of commit 89a5e9f on
 the same RTL, and F3 is R5's database taken to the final stage without the
-ECO; E3 is the flow's own timing of R5's extracted route. CI run P9 is the
-CI script in a clean clone of commit 20cd90a.
+ECO; E3 is the flow's own timing of R5's extracted route. R8 is the flow
+of commit d1ff65e from a clean clone to the route, E13 its ECO stage of
+commit e05ec91, and S7 the sign-off run on that database
+(runs/s7_signoff.txt, runs/s7_figures.txt, runs/signoff.csv). CI run P14
+is the CI script in a clean clone of commit e138007.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, setup at SS with OCV | 1.25 ns | -21.5 ps on 7 endpoints (func and bist); shift met. On F3: -4.9 ps on 1 endpoint; after one ECO round +9.3 ps (flow's extraction) | S3; S4; E5 |
-| Hold, 10 ps uncertainty | met at every corner | -16.4 ps SS, -11.6 ps TT, -10.5 ps FF. On F3: -31.7 ps SS, -19.4 ps TT, -19.5 ps FF, on port inputs; after one ECO round -2.3 ps at SS (flow's extraction) | S3; S4; E5 |
-| Registers at ports near the mean clock | 62.5 ps | 53.5 ps at worst, every corner | S3 |
+| Clock, setup at SS with OCV | 1.25 ns | met: +27.7 ps (func and bist); shift met | S7 |
+| Hold, 10 ps uncertainty | met at every corner | met: +12.0 ps SS, +7.9 ps TT, +5.0 ps FF | S7 |
+| Registers at ports near the mean clock | 62.5 ps | 40.2 ps at worst | S7 |
 | Register clock skew (project check) | 60 ps | 82.8 ps SS, 61.5 ps FF (F3: 78.4 and 71.5 ps; F2: 98.3 and 80.0 ps); on placement parasitics 66.0 and 50.2 ps | R6, F3, C8, `make clock-check` |
 | Clock-pin slew at TT | 60 ps | 71.6 ps on 20 pins | S3 |
-| Data slew | 0.32 ns | 163 pins over at SS, worst 0.433 ns. On F3: 2 pins at SS, worst 0.327 ns; none at TT and FF; after one ECO round still 2 at SS | S3; S4; E5 |
+| Data slew | 0.32 ns | met at SS, TT and FF (electrical passes) | S7 |
 | Operations on TLB hits | 2 per cycle | 2.000 | S3, bench `test=workload` |
 | Operation to address and fault | at most 5 cycles | 4 | S3 |
 | Capability-load data to result | at most 5 cycles | 4 | S3 |
@@ -64,19 +68,19 @@ CI script in a clean clone of commit 20cd90a.
 | Early macro clocks (DR-12) | macro inputs meet hold with hold cells at no more than 1% of them; early macros 10 to 80 ps before the mean, bitmaps within 40 ps | met: 17.9 to 55.4 ps early, bitmaps -32.3 to +21.7 ps; inputs keep 52.0 ps of setup (SS) and 4.7 ps of hold (FF); 3 hold cells at 2,372 macro inputs | F3, `make clock-check`, `make macro-inputs` |
 | Hold cells | counted | 2,850 after the tree and 3,474 after global route (R5: 3,189 and 3,678) | C8, G6 |
 | Signal layers | M1 to M7 | M1 to M7; M8 and M9 carry only power | S3 |
-| Static IR drop | 2% per rail | 1.51% at worst | S3 |
-| Power, workload at TT | none | 72.8 mW, 59.1 mW of it the macros' assumed power | S3 |
+| Static IR drop | 2% per rail | 1.51% at worst | S7 |
+| Power, workload at TT | none | 73.4 mW, 59.1 mW of it the macros' assumed power | S7 |
 | Coverage | 90% of lines and branches | 99.25% and 98.34% | S3 |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20; the two survivors proved equivalent | S3, T5 |
 | Netlist against RTL and synthesis | proved equal | equiv and rtl pass on the final netlist | S3 |
 | Gate-level simulation | every run, random and all-ones starts | 24 of 24 pass | S3 |
 | Structure and crossings | clean | pass, 72 unread capability bits listed with their reason | S3 |
-| Routing | clean | 2 M4 spacing markers (S3); the router ends with none on R5 and R6, and sign-off's routing check has run on neither | S3, R5, R6 |
-| DRC, LVS | clean | pass | S3 |
+| Routing | clean | 327 corner-spacing markers (89 M2, 236 M3, 1 M4, 1 M6), pending; the router ends with none on R8 | S7, R8 |
+| DRC, LVS | clean | LVS passes; DRC: 27 M2.S.6 and 84 M3.S.6 in the sampled windows, pending | S7 |
 | Antennas | clean | the kit has no antenna rules | S3 |
-| Detailed route, time and memory | within one session | 2 h 49 min, 35.2 GB on 11 threads, no marker left (R5); 2 h 55 min with 28 min held, 34.9 GB, no marker left (R6) | R5, R6 |
-| ECO route of the touched nets | within one session | 8 min 2 s and 10.8 GB for 76 nets, no marker left (E5); 20 min 50 s and 21.3 GB for 358 nets (E6) | E5, E6 |
-| CI | about 20 minutes | 24 min 29 s (P9); 31 min 30 s beside other runs (P12) | P9, P12 |
+| Detailed route, time and memory | within one session | 1 h 5 min 21 s, 35.2 GB on 11 threads, no marker left (R8) | R8 |
+| ECO route of the touched nets | within one session | three rounds in 1 h 9 min: 1,442, 97 and 23 nets routed, no marker left | E13 |
+| CI | about 20 minutes | 12 min 9 s | P14 |
 
 ## Use
 
@@ -137,36 +141,19 @@ and the flow side by side (run P9, 24 min 29 s; P13 with the ECO merge
 cases, 38 min 15 s on four cores beside a route).
 
 Open, each with its figure and its cause in runs/runs.rst. The pending
-list holds the project's clock check alone: the sign-off misses below
-were measured on F3, a route without the ECO rounds, and no sign-off run
-has yet measured the current flow with its ECO stage.
+list holds the project's clock check and the two corner-spacing items of
+S7.
 
-- Sign-off on the new route: run S4 on F3 ended with the working
-  session after 17 checks (lvs, equiv, structure, crossings, grid,
-  placement, power, ir, bench and coverage passed; electrical and slack
-  open), before routing, drc and clocks. S3 on F2 is the last verdict:
-  SIGNOFF FAIL.
-- Routing: S3 found 2 M4 spacing markers where the tag cache's way 1
-  macros abutted way 0's. The ways now stand 2.016 um apart, reviewed
-  with the leaf steps (design review, GR-1 to GR-4), and routes R5 and
-  R6 end with no router marker (2 h 49 min, and 2 h 55 min with 28 min
-  held). Their first two passes still take about two hours, most of
-  their markers M2 end-of-line keep-outs. Sign-off's routing check has
-  run on neither.
-- Timing: on F3 sign-off reads setup -4.9 ps on one endpoint, hold
-  -31.7 ps at SS and -19.5 ps at FF on port inputs (scan inputs to the
-  first flop of their chain, ``l1t_wb_line``, ``reg_wdata``), and two
-  pins over the slew limit (run S4). The ECO stage now routes only the
-  touched nets, on a scratch copy that holds the rest as fixed metal
-  (runs E4 and E5: 8 min 2 s for 76 nets, no marker left). One round met
-  setup (+9.3 ps) but left hold at -2.3 ps and two slew pins (E5); the
-  stage now repairs in rounds with margins, with the flow's dont-use
-  list, makes its own guides, keeps the supply rules, and frees the
-  neighbours' wires over changed cells (E6 to E9). On R6 the routed block
-  reads setup +29.1 ps, hold -10.6 ps and 3 slew violations before the
-  ECO. Its first ECO round routed 603 nets to one marker that the held
-  metal keeps (E10); the stage must still free the nets that the
-  remaining markers name. No ECO result has been through sign-off yet.
+- Routing and DRC on S7: 327 corner-spacing markers in the routing check
+  and 111 in the sampled DRC windows, on nets all over the block. The
+  detailed router does not judge the rule. They are not yet traced to
+  route R8 or to the ECO's scratch routes.
+- The ECO session loses the wire of one untouched net in each round
+  (``l1t_wb_valid`` in rounds 2 and 3 of E13), which is routed again
+  with the touched nets. The cause is not traced.
+- Two clean clones of the same flow gave different routes (R7 and R8:
+  23,846 and 24,114 markers after the first pass), so the flow does not
+  repeat exactly.
 - Register clock skew is 82.8 ps at SS and 61.5 ps at FF on route R6
   against the project's 60 ps, the fourth routed miss (F1 101.5 ps, F2
   98.3 ps, F3 78.4 ps at SS). The tree without the gate chain (commit
@@ -182,7 +169,8 @@ has yet measured the current flow with its ECO stage.
   read proofs. `make mutant-proofs` proves both equivalent to the RTL,
   the proof of 18 under the pipe's asserted rule that a DTLB flush comes
   only while the pipe is idle (runs/bench_closure.rst, run T5).
-- The hand-off views of F2 (run H2) pass their own checks, but rest on a
-  database that `make final` does not build (no ECO stage), and the
-  block is not signed off. No release has been made. The views have not
-  been built from F3.
+- `make handoff` built the views from S7's database inside its
+  `make signoff`, and their own pin, obstruction and macro-reference
+  checks passed, but the block is not signed off and no release has been
+  made. The integration notes and the BIST and scan plan still carry
+  figures of runs F2, S1 and S3.

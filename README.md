@@ -133,12 +133,12 @@ bench with the reference model's vectors; coverage and mutants in CI; two
 Murphi models; constraints for the func, bist and shift modes; the flow to a
 fully routed database with no router marker and its GDS (runs R5 and F3);
 the scan flush of every chain through F3's netlist; the whole sign-off run
-in every mode at SS, TT and FF (run S3); DRC and LVS clean; IR drop,
-power, equivalence, gate-level simulation and crossings pass; the
+in every mode at SS, TT and FF with setup and hold met (run S7); LVS
+clean (S7); IR drop, power, equivalence, gate-level simulation and
+crossings pass; the
 project's checks of utilization, Vt mix, scan chains, clock skew, scan
 flush and reset, each seen to fail on a doctored input; CI with the test
-and the flow side by side (run P9, 24 min 29 s; P13 with the ECO merge
-cases, 38 min 15 s on four cores beside a route).
+and the flow side by side (run P14, 12 min 9 s).
 
 Open, each with its figure and its cause in runs/runs.rst. The pending
 list holds the project's clock check and the two corner-spacing items of

@@ -2,7 +2,7 @@
 # eco_common.tcl  Procedures of the ECO stage's scripts
 # ============================================================================
 
-# Sourced by eco_extract.tcl, eco.tcl, eco_route.tcl and eco_read.tcl, after
+# Sourced by eco_extract.tcl, eco.tcl, eco_route.tcl, eco_check.tcl and eco_read.tcl, after
 # setup.tcl. The figures of each step go to the open channel ::eco_report as
 # well as to the log.
 
@@ -71,4 +71,65 @@ proc read_physical_design {def_file} {
     read_lef $lef
   }
   read_def $::env(RESULTS_DIR)/$def_file
+}
+
+# ----------------------------------------------------------------------------
+# Router marker reports
+# ----------------------------------------------------------------------------
+# Markers that the router leaves, from its report: each violation there
+# starts with a line that names the rule.
+proc count_markers {report} {
+  set count 0
+  set channel [open $report r]
+  while {[gets $channel line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr count
+    }
+  }
+  close $channel
+  return $count
+}
+
+# Nets that the markers name: each marker's line of sources lists
+# 'net:NAME' and 'inst:NAME' items, with the names as the database holds them.
+proc marker_nets {report} {
+  set names [dict create]
+  set channel [open $report r]
+  while {[gets $channel line] >= 0} {
+    set line [string trim $line]
+    if {![string match "srcs:*" $line]} {
+      continue
+    }
+    foreach item [split [string range $line 5 end] " "] {
+      if {[string match "net:*" $item]} {
+        dict set names [string range $item 4 end] 1
+      }
+    }
+  }
+  close $channel
+  return [dict keys $names]
+}
+
+# Each marker's box and layer, one line each: layer x1 y1 x2 y2 in um
+proc marker_boxes {report} {
+  set boxes {}
+  set channel [open $report r]
+  while {[gets $channel line] >= 0} {
+    set pattern {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)}
+    if {[regexp $pattern $line -> x1 y1 x2 y2 layer]} {
+      lappend boxes "$layer $x1 $y1 $x2 $y2"
+    } elseif {[string match "*bbox*" $line]} {
+      error "eco_route: marker box not understood: $line"
+    }
+  }
+  close $channel
+  return $boxes
+}
+
+proc write_lines {path lines} {
+  set channel [open $path w]
+  foreach line $lines {
+    puts $channel $line
+  }
+  close $channel
 }

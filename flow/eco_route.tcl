@@ -11,7 +11,8 @@
 # when no marker is left. Otherwise it writes the nets that the markers name
 # to 5_4_eco_marker_nets.txt and their boxes to 5_4_eco_marker_boxes.txt,
 # and the make recipe frees those nets and the held nets around the boxes
-# and routes again. The routers need no timing, so no Liberty or constraints are read.
+# and routes again. A clean route is merged and checked for corner spacing
+# (eco_check.tcl) before the recipe takes it. The routers need no timing, so no Liberty or constraints are read.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(DMMU_FLOW)/setup.tcl
@@ -42,64 +43,6 @@ proc route_arguments {} {
     set arguments $::env(DETAILED_ROUTE_ARGS)
   }
   return [concat $arguments -verbose 1]
-}
-
-# Markers that the router leaves, from its report: each violation there
-# starts with a line that names the rule.
-proc count_markers {report} {
-  set count 0
-  set channel [open $report r]
-  while {[gets $channel line] >= 0} {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr count
-    }
-  }
-  close $channel
-  return $count
-}
-
-# Nets that the markers name: each marker's line of sources lists
-# 'net:NAME' and 'inst:NAME' items, with the names as the database holds them.
-proc marker_nets {report} {
-  set names [dict create]
-  set channel [open $report r]
-  while {[gets $channel line] >= 0} {
-    set line [string trim $line]
-    if {![string match "srcs:*" $line]} {
-      continue
-    }
-    foreach item [split [string range $line 5 end] " "] {
-      if {[string match "net:*" $item]} {
-        dict set names [string range $item 4 end] 1
-      }
-    }
-  }
-  close $channel
-  return [dict keys $names]
-}
-
-# Each marker's box and layer, one line each: layer x1 y1 x2 y2 in um
-proc marker_boxes {report} {
-  set boxes {}
-  set channel [open $report r]
-  while {[gets $channel line] >= 0} {
-    set pattern {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)}
-    if {[regexp $pattern $line -> x1 y1 x2 y2 layer]} {
-      lappend boxes "$layer $x1 $y1 $x2 $y2"
-    } elseif {[string match "*bbox*" $line]} {
-      error "eco_route: marker box not understood: $line"
-    }
-  }
-  close $channel
-  return $boxes
-}
-
-proc write_lines {path lines} {
-  set channel [open $path w]
-  foreach line $lines {
-    puts $channel $line
-  }
-  close $channel
 }
 
 set report [flow_report_file 5_eco_drc.rpt]

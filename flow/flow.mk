@@ -79,6 +79,7 @@ $(FLOW_KEYS)/route.key: $(FLOW_KEYS)/grt.done FORCE
 	@$(call flow_key,route,$(FLOW_OUT)/5_1_grt.odb $(FLOW_OUT)/5_1_grt.sdc $(FLOW_LIBRARY))
 
 FLOW_ECO_STEPS := $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/eco_scratch.py \
+                  $(FLOW_DIR)/eco_check.tcl \
                   $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_merge.py $(FLOW_DIR)/eco_read.tcl
 
 $(FLOW_KEYS)/eco.key: $(FLOW_KEYS)/route.done FORCE
@@ -145,17 +146,30 @@ $(FLOW_KEYS)/eco.done: $(FLOW_KEYS)/eco.key
 
 # One round's route of the touched nets and its merge into 5_route.odb.
 # An attempt that leaves markers frees the held nets that they name, and
-# the held nets around them, and routes again, up to ECO_ROUTE_ATTEMPTS. An
-# attempt that would free no further net stops the stage, since the router
-# would give the same result. The merge takes a clean route only.
+# the held nets around them, and routes again, up to ECO_ROUTE_ATTEMPTS. A
+# clean route is merged and checked for corner spacing, which the router
+# does not judge against held metal, and the check's markers count as the
+# attempt's. An attempt that would free no further net stops the stage,
+# since the router would give the same result.
 ECO_ROUND            ?= 1
-ECO_ROUTE_ATTEMPTS   ?= 3
+ECO_ROUTE_ATTEMPTS   ?= 6
 ECO_ROUTE_PASSES     ?= 12
 ECO_FREE             := $(FLOW_OUT)/5_4_eco_free.txt
 ECO_AREAS            := $(FLOW_OUT)/5_4_eco_areas.txt
 ECO_ROUTE_LIST       := $(FLOW_OUT)/5_4_eco_route_nets.txt
 ECO_MARKER_NETS      := $(FLOW_OUT)/5_4_eco_marker_nets.txt
 ECO_MARKER_BOXES     := $(FLOW_OUT)/5_4_eco_marker_boxes.txt
+
+# The merge of a clean scratch route, and the router's check of corner
+# spacing on the merged design (eco_check.tcl), whose markers count as the
+# attempt's markers.
+eco_merge_route = openroad -python -no_init -no_splash -exit $(FLOW_DIR)/eco_merge.py $(FLOW_OUT)/5_4_eco_repaired.odb \
+                    $(FLOW_OUT)/5_4_eco_routed.def $(ECO_ROUTE_LIST) $(FLOW_OUT)/5_4_eco_merged.odb
+eco_check_route = DMMU_ECO_CHECK_DB=$(FLOW_OUT)/5_4_eco_merged.odb DMMU_ECO_ROUTE=$(ECO_ROUTE_LIST) \
+                    DMMU_ECO_CHECK_REPORT=$(FLOW_REPORT)/5_eco_check_$(ECO_ROUND)_$(1).rpt \
+                    DMMU_ECO_MARKER_NETS=$(ECO_MARKER_NETS) DMMU_ECO_MARKER_BOXES=$(ECO_MARKER_BOXES) \
+                    $(OPENROAD_RUN) $(FLOW_DIR)/eco_check.tcl > $(FLOW_WORK)/logs/asap7/dmmu/base/5_5_eco_check_$(ECO_ROUND)_$(1).log 2>&1 \
+                    && grep "^eco_check:" $(FLOW_WORK)/logs/asap7/dmmu/base/5_5_eco_check_$(ECO_ROUND)_$(1).log
 
 .PHONY: eco-route
 eco-route:
@@ -173,15 +187,18 @@ eco-route:
 	  cp $(ECO_ROUTE_LIST) $(ECO_ROUTE_LIST).previous; \
 	  $(ORFS) DMMU_ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) RUN_SCRIPT=$(FLOW_DIR)/eco_route.tcl \
 	    RUN_LOG_NAME_STEM=5_5_eco_route_$(ECO_ROUND)_$$attempt run || exit 1; \
-	  if [ -s $(FLOW_OUT)/5_4_eco_routed.def ]; then break; fi; \
+	  if [ -s $(FLOW_OUT)/5_4_eco_routed.def ]; then \
+	    $(call eco_merge_route) || exit 1; \
+	    $(call eco_check_route,$$attempt) || exit 1; \
+	    if [ ! -s $(ECO_MARKER_BOXES) ]; then break; fi; \
+	    rm -f $(FLOW_OUT)/5_4_eco_routed.def $(FLOW_OUT)/5_4_eco_merged.odb; \
+	  fi; \
 	  test -s $(ECO_MARKER_BOXES) || { echo "eco-route: markers left without a box"; exit 1; }; \
 	  sort -u $(ECO_FREE) $(ECO_MARKER_NETS) -o $(ECO_FREE); \
 	  cat $(ECO_MARKER_BOXES) >> $(ECO_AREAS); \
 	  echo "eco-route: round $(ECO_ROUND) attempt $$attempt left $$(wc -l < $(ECO_MARKER_BOXES)) markers"; \
 	done
-	test -s $(FLOW_OUT)/5_4_eco_routed.def || { echo "eco-route: markers left after $(ECO_ROUTE_ATTEMPTS) attempts"; exit 1; }
-	openroad -python -no_init -no_splash -exit $(FLOW_DIR)/eco_merge.py $(FLOW_OUT)/5_4_eco_repaired.odb \
-	  $(FLOW_OUT)/5_4_eco_routed.def $(ECO_ROUTE_LIST) $(FLOW_OUT)/5_4_eco_merged.odb
+	test -s $(FLOW_OUT)/5_4_eco_merged.odb || { echo "eco-route: markers left after $(ECO_ROUTE_ATTEMPTS) attempts"; exit 1; }
 	$(ORFS) RUN_SCRIPT=$(FLOW_DIR)/eco_read.tcl RUN_LOG_NAME_STEM=5_6_eco_read_$(ECO_ROUND) run
 
 $(FLOW_KEYS)/final.done: $(FLOW_KEYS)/final.key
@@ -328,7 +345,8 @@ check-faults:
 # wires, patches and generated vias from the scratch DEF, keeps the held
 # net's wire, and stops on a net that a design lacks or that the scratch
 # route left without wires. The repaired design is made a database first,
-# as in the stage.
+# as in the stage. The ECO check takes two M3 corners 14 nm apart (the
+# rule asks for 20) when one of the nets is on the route list, and only then.
 ECO_CASES    := tests/cases/eco
 ECO_CASE_LEF := $(FLOW_HOME)/platforms/asap7/lef
 ECO_CASE_ODB := $(FAULT_WORK)/eco_repaired.odb
@@ -337,6 +355,11 @@ eco_case_tcl = printf 'read_lef $(ECO_CASE_LEF)/asap7_tech_1x_201209.lef\nread_l
                  > $(FAULT_WORK)/eco_case.tcl && $(OPENROAD_RUN) $(FAULT_WORK)/eco_case.tcl > $(FAULT_WORK)/eco_case.log 2>&1
 eco_merge_case = openroad -python -no_init -no_splash -exit $(FLOW_DIR)/eco_merge.py $(ECO_CASE_ODB) $(ECO_CASES)/routed.def \
                    $(ECO_CASES)/$(1) $(FAULT_WORK)/eco_$(basename $(1)).odb > $(FAULT_WORK)/eco_$(basename $(1)).log 2>&1
+eco_check_case = DMMU_ECO_CHECK_DB=$(FAULT_WORK)/eco_corner.odb DMMU_ECO_ROUTE=$(ECO_CASES)/corner_$(1).txt \
+                   DMMU_ECO_CHECK_REPORT=$(FAULT_WORK)/eco_corner_$(1).rpt \
+                   DMMU_ECO_MARKER_NETS=$(FAULT_WORK)/eco_corner_$(1)_nets.txt \
+                   DMMU_ECO_MARKER_BOXES=$(FAULT_WORK)/eco_corner_$(1)_boxes.txt \
+                   $(OPENROAD_RUN) $(FLOW_DIR)/eco_check.tcl > $(FAULT_WORK)/eco_corner_$(1).log 2>&1
 
 .PHONY: eco-faults
 eco-faults:
@@ -357,5 +380,13 @@ eco-faults:
 	@if $(call eco_merge_case,nets_unrouted.txt); then echo "fault missed: a net left unrouted"; exit 1; fi
 	@grep -q 'net unrouted has no routing in the scratch design' $(FAULT_WORK)/eco_nets_unrouted.log
 	@echo "fault seen: a net left unrouted by the scratch route"
+	$(call eco_case_tcl,read_def $(ECO_CASES)/corner.def\nwrite_db $(FAULT_WORK)/eco_corner.odb)
+	$(call eco_check_case,routed)
+	grep -qx 'M3 1.0180 2.0000 1.0280 2.0100' $(FAULT_WORK)/eco_corner_routed_boxes.txt
+	grep -qx 'held' $(FAULT_WORK)/eco_corner_routed_nets.txt
+	@echo "fault seen: corners 14 nm apart between a routed net and a held net"
+	$(call eco_check_case,apart)
+	test ! -s $(FAULT_WORK)/eco_corner_apart_boxes.txt
+	@echo "eco check case passed: the same corners left alone when no routed net is there"
 
 endif

@@ -49,17 +49,25 @@ include tests/mutants.mk
 # ----------------------------------------------------------------------------
 
 # The whole sign-off run, then the project's own checks of the targets that
-# signoff does not measure. RECORD=--record writes runs/signoff.csv.
+# signoff does not measure. The checks run after a failed verdict too, so
+# that one run reports both; the target fails when either fails.
+# RECORD=--record writes runs/signoff.csv.
 RECORD ?=
 
 signoff: final handoff
-	$(SIGNOFF) $(RECORD) --out $(BUILD)/signoff/dmmu
-	$(MAKE) --no-print-directory project-checks
+	status=0; \
+	$(SIGNOFF) $(RECORD) --out $(BUILD)/signoff/dmmu || status=1; \
+	$(MAKE) --no-print-directory project-checks || status=1; \
+	exit $$status
+
+# Every check runs, and each failure is named at the end.
+PROJECT_CHECKS := vt-mix clock-check scan-flush-final reset-x bist-gate
 
 project-checks: place final
-	$(FLOOR_CHECK)
-	$(MAKE) --no-print-directory vt-mix
-	$(MAKE) --no-print-directory clock-check
-	$(MAKE) --no-print-directory scan-flush-final
-	$(MAKE) --no-print-directory reset-x
-	$(MAKE) --no-print-directory bist-gate
+	failed=""; \
+	$(FLOOR_CHECK) || failed="$$failed floorplan"; \
+	for check in $(PROJECT_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "project-checks: failed:$$failed"; exit 1; fi; \
+	echo "project-checks: all passed"

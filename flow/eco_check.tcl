@@ -12,8 +12,9 @@
 #
 # This session reads the merged design, where every net is a routed net
 # again, and runs the router's own check over the block. A corner-spacing
-# marker that names a net of the route list goes to the marker files, and
-# the make recipe frees the nets and areas that it names and routes again.
+# marker that names a net of the attempt's route list goes to the check's
+# files, and the make recipe routes the nets that it names again on the
+# merged design, where they and every net around them are routed nets.
 # The check also reports rules that the router left in the full route
 # (645 end-of-line keep-out markers on route R8, which sign-off does not
 # report), so only corner spacing is taken.
@@ -22,8 +23,8 @@
 #   DMMU_ECO_CHECK_DB     the merged design (.odb)
 #   DMMU_ECO_ROUTE        the nets that the scratch route routed
 #   DMMU_ECO_CHECK_REPORT the router's check report, written here
-#   DMMU_ECO_MARKER_NETS  nets that the taken markers name, written here
-#   DMMU_ECO_MARKER_BOXES the taken markers' boxes, written here
+#   DMMU_ECO_CHECK_NETS   nets that the taken markers name, written here
+#   DMMU_ECO_CHECK_BOXES  the taken markers' boxes, written here
 
 source [file join [file dirname [info script]] eco_common.tcl]
 
@@ -145,5 +146,5 @@ foreach rule [lsort [dict keys $rules]] {
   puts "eco_check: [dict get $rules $rule] markers of rule '$rule' in the block"
 }
 puts "eco_check: [llength $boxes] corner-spacing markers name a routed net"
-write_lines [required_env DMMU_ECO_MARKER_NETS] [dict keys $names]
-write_lines [required_env DMMU_ECO_MARKER_BOXES] $boxes
+write_lines [required_env DMMU_ECO_CHECK_NETS] [dict keys $names]
+write_lines [required_env DMMU_ECO_CHECK_BOXES] $boxes

@@ -3,16 +3,19 @@
 # ============================================================================
 
 # Run with 'openroad -python'. Reads the repaired database, in which the
-# nets that the repair touched have lost their wires, and turns every other
-# routed net into a special net that holds its routed shapes. The detailed
-# router then takes those shapes as fixed metal and routes only the touched
-# nets. With the held nets left as routed nets, its first pass visited every
+# nets that the repair touched have lost their wires, or the merged design
+# of an earlier attempt with the nets that its markers named. The nets to
+# route lose any wire they hold, and every other routed net becomes a
+# special net that holds its routed shapes. The detailed router then takes
+# those shapes as fixed metal and routes only the nets to route. With the held nets left as routed nets, its first pass visited every
 # net of the block and went at a third of a full route's pace (run E1).
 # Only the touched nets' wires leave the scratch copy.
 #
 # Environment:
-#   DMMU_ECO_IN    the repaired database (.odb)
-#   DMMU_ECO_NETS  the touched nets, one name a line
+#   DMMU_ECO_IN    the repaired database, or an earlier attempt's merged
+#                  design (.odb)
+#   DMMU_ECO_NETS  the nets to route, one name a line: the touched nets,
+#                  or the nets that an earlier attempt's markers named
 #   DMMU_ECO_CELLS the new, resized and moved cells, one name a line
 #   DMMU_ECO_OUT   the scratch design to write (.def)
 #   DMMU_ECO_FREE  optional: routed nets to free as well, one name a line
@@ -233,6 +236,15 @@ def main():
         print(f"eco_scratch: error: {len(missing)} touched nets are not in the block, first {missing[0]}")
         sys.exit(1)
 
+    # A marker can name a supply net, which no attempt routes.
+    special = sorted(name for name in touched if block.findNet(name).isSpecial())
+    touched.difference_update(special)
+    if special:
+        print(f"eco_scratch: {len(special)} special nets among the nets to route are left as they are: {' '.join(special)}")
+    if not touched:
+        print("eco_scratch: error: no net to route")
+        sys.exit(1)
+
     cells = CellBoxes(block, read_touched(os.environ["DMMU_ECO_CELLS"]))
     named = read_free(block)
     areas = MarkerAreas(block)
@@ -245,6 +257,8 @@ def main():
             continue
         name = net.getName()
         if name in touched:
+            if net.getWire() is not None:
+                odb.dbWire_destroy(net.getWire())
             continue
         if net.getWire() is None:
             # A net with two or more pins and no wire would be routed here

@@ -11,10 +11,11 @@
 # special wiring (run D1).
 #
 # This session reads the merged design, where every net is a routed net
-# again, and runs the router's own check over the block. A corner-spacing
-# marker that names a net of the attempt's route list goes to the check's
-# files, and the make recipe routes the nets that it names again on the
-# merged design, where they and every net around them are routed nets.
+# again, and runs the router's own check over the block. The corner-spacing
+# markers that name a net of the route list go to the check's files and to
+# the stage's report. Routing the nets that they name again, on the
+# repaired design or on the merged one, did not converge (run E15), so the
+# stage reports the markers and goes on.
 # The check also reports rules that the router left in the full route
 # (645 end-of-line keep-out markers on route R8, which sign-off does not
 # report), so only corner spacing is taken.

@@ -3,16 +3,16 @@
 # ============================================================================
 
 # Run through ORFS's 'run' target on 5_4_eco_scratch.def, which
-# eco_scratch.py writes: the nets to route have no wires, and every other
-# net is special wiring that the routers take as fixed metal. A global route
-# of those nets gives the guides, with the flow's layers and capacity
+# eco_scratch.py writes: the touched nets have no wires, and every other net
+# is special wiring that the routers take as fixed metal. A global route of
+# the touched nets gives the guides, with the flow's layers and capacity
 # adjustments, which a design read from DEF does not hold. Writes the
-# routed scratch design as 5_4_eco_routed.def for eco_merge.py. Where
-# markers are left it also writes the nets that they name to
-# 5_4_eco_marker_nets.txt and their boxes to 5_4_eco_marker_boxes.txt, and
-# the make recipe routes those nets and the held nets around the boxes
-# again on the merged design. The routers need no timing, so no Liberty or
-# constraints are read.
+# routed scratch design as 5_4_eco_routed.def for eco_merge.py, but only
+# when no marker is left. Otherwise it writes the nets that the markers name
+# to 5_4_eco_marker_nets.txt and their boxes to 5_4_eco_marker_boxes.txt,
+# and the make recipe frees those nets and the held nets around the boxes
+# and routes again. The routers need no timing, so no Liberty or constraints
+# are read.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(DMMU_FLOW)/setup.tcl
@@ -59,10 +59,11 @@ if {$markers > 0} {
   }
   write_lines $::env(RESULTS_DIR)/5_4_eco_marker_nets.txt $names
   write_lines $::env(RESULTS_DIR)/5_4_eco_marker_boxes.txt $boxes
-  puts "eco_route: the markers name [llength $names] nets"
+  puts "eco_route: the markers name [llength $names] nets; no routed design written"
+  exit 0
 }
 
 if {![design_is_routed]} {
-  error "eco_route: the nets to route are not all routed"
+  error "eco_route: the touched nets are not all routed"
 }
 write_def $::env(RESULTS_DIR)/5_4_eco_routed.def

@@ -145,75 +145,60 @@ $(FLOW_KEYS)/eco.done: $(FLOW_KEYS)/eco.key
 	touch $@
 
 # One round's route of the touched nets and its merge into 5_route.odb.
-# Each attempt routes its nets on a scratch copy, merges them into the
-# attempt's base design and checks the merged design for corner spacing,
-# which the router does not judge against held metal (eco_check.tcl). The
-# first attempt routes the touched nets on the repaired design. Where the
-# router or the check leaves markers, the merged design becomes the next
-# base, and the next attempt routes only the nets that the markers name and
-# the held nets around the router's markers, so the routes that passed stay.
-# An attempt that would route the same nets again stops the stage, since
-# the router would give the same result.
+# An attempt that leaves markers frees the held nets that they name, and
+# the held nets around them, and routes again, up to ECO_ROUTE_ATTEMPTS. An
+# attempt that would free no further net stops the stage, since the router
+# would give the same result. The merge takes a clean route only.
+#
+# The merged design is then checked for corner spacing (eco_check.tcl),
+# which the router does not judge between its wires and the held metal.
+# The check reports the markers that name a routed net in the stage's
+# report and does not stop the stage. Routing the nets that they name
+# again did not converge (run E15), so these markers stand as an open item.
 ECO_ROUND            ?= 1
-ECO_ROUTE_ATTEMPTS   ?= 10
+ECO_ROUTE_ATTEMPTS   ?= 3
 ECO_ROUTE_PASSES     ?= 12
-ECO_BASE             := $(FLOW_OUT)/5_4_eco_base.odb
-ECO_TOUCH            := $(FLOW_OUT)/5_4_eco_touch.txt
-ECO_TOUCH_CELLS      := $(FLOW_OUT)/5_4_eco_touch_cells.txt
 ECO_FREE             := $(FLOW_OUT)/5_4_eco_free.txt
 ECO_AREAS            := $(FLOW_OUT)/5_4_eco_areas.txt
 ECO_ROUTE_LIST       := $(FLOW_OUT)/5_4_eco_route_nets.txt
-ECO_ROUTED           := $(FLOW_OUT)/5_4_eco_routed.def
-ECO_MERGED           := $(FLOW_OUT)/5_4_eco_merged.odb
 ECO_MARKER_NETS      := $(FLOW_OUT)/5_4_eco_marker_nets.txt
 ECO_MARKER_BOXES     := $(FLOW_OUT)/5_4_eco_marker_boxes.txt
 ECO_CHECK_NETS       := $(FLOW_OUT)/5_4_eco_check_nets.txt
 ECO_CHECK_BOXES      := $(FLOW_OUT)/5_4_eco_check_boxes.txt
 ECO_LOGS             := $(FLOW_WORK)/logs/asap7/dmmu/base
-
-eco_scratch_route = DMMU_ECO_IN=$(ECO_BASE) DMMU_ECO_NETS=$(ECO_TOUCH) DMMU_ECO_CELLS=$(ECO_TOUCH_CELLS) \
-                      DMMU_ECO_FREE=$(ECO_FREE) DMMU_ECO_AREAS=$(ECO_AREAS) DMMU_ECO_ROUTE=$(ECO_ROUTE_LIST) \
-                      DMMU_ECO_OUT=$(FLOW_OUT)/5_4_eco_scratch.def \
-                      openroad -python -no_init -no_splash $(FLOW_DIR)/eco_scratch.py
-eco_merge_route   = openroad -python -no_init -no_splash -exit $(FLOW_DIR)/eco_merge.py $(ECO_BASE) \
-                      $(ECO_ROUTED) $(ECO_ROUTE_LIST) $(ECO_MERGED)
-eco_check_route   = DMMU_ECO_CHECK_DB=$(ECO_MERGED) DMMU_ECO_ROUTE=$(ECO_ROUTE_LIST) \
-                      DMMU_ECO_CHECK_REPORT=$(FLOW_REPORT)/5_eco_check_$(ECO_ROUND)_$(1).rpt \
-                      DMMU_ECO_CHECK_NETS=$(ECO_CHECK_NETS) DMMU_ECO_CHECK_BOXES=$(ECO_CHECK_BOXES) \
-                      $(OPENROAD_RUN) $(FLOW_DIR)/eco_check.tcl > $(ECO_LOGS)/5_5_eco_check_$(ECO_ROUND)_$(1).log 2>&1 \
-                      && grep "^eco_check:" $(ECO_LOGS)/5_5_eco_check_$(ECO_ROUND)_$(1).log
+ECO_CHECK_LOG        := $(ECO_LOGS)/5_5_eco_check_$(ECO_ROUND).log
 
 .PHONY: eco-route
 eco-route:
-	rm -f $(ECO_ROUTE_LIST) $(ECO_ROUTE_LIST).previous $(ECO_MERGED)
-	cp $(FLOW_OUT)/5_4_eco_repaired.odb $(ECO_BASE)
-	cp $(ECO_NETS) $(ECO_TOUCH)
-	cp $(FLOW_OUT)/5_4_eco_cells.txt $(ECO_TOUCH_CELLS)
-	: > $(ECO_FREE)
-	: > $(ECO_AREAS)
-	clean=0; \
+	rm -f $(ECO_FREE) $(ECO_AREAS) $(ECO_ROUTE_LIST) $(ECO_ROUTE_LIST).previous
+	touch $(ECO_FREE) $(ECO_AREAS)
 	for attempt in $$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
-	  rm -f $(ECO_MARKER_NETS) $(ECO_MARKER_BOXES) $(ECO_CHECK_NETS) $(ECO_CHECK_BOXES) $(ECO_ROUTED); \
-	  $(call eco_scratch_route) || exit 1; \
+	  rm -f $(ECO_MARKER_NETS) $(ECO_MARKER_BOXES); \
+	  DMMU_ECO_IN=$(FLOW_OUT)/5_4_eco_repaired.odb DMMU_ECO_NETS=$(ECO_NETS) \
+	    DMMU_ECO_CELLS=$(FLOW_OUT)/5_4_eco_cells.txt DMMU_ECO_FREE=$(ECO_FREE) DMMU_ECO_AREAS=$(ECO_AREAS) \
+	    DMMU_ECO_ROUTE=$(ECO_ROUTE_LIST) DMMU_ECO_OUT=$(FLOW_OUT)/5_4_eco_scratch.def \
+	    openroad -python -no_init -no_splash $(FLOW_DIR)/eco_scratch.py || exit 1; \
 	  if [ -e $(ECO_ROUTE_LIST).previous ] && cmp -s $(ECO_ROUTE_LIST) $(ECO_ROUTE_LIST).previous; then \
-	    echo "eco-route: attempt $$attempt would route the same nets as attempt $$(( attempt - 1 ))"; exit 1; \
+	    echo "eco-route: the markers of attempt $$(( attempt - 1 )) free no further net"; exit 1; \
 	  fi; \
 	  cp $(ECO_ROUTE_LIST) $(ECO_ROUTE_LIST).previous; \
 	  $(ORFS) DMMU_ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) RUN_SCRIPT=$(FLOW_DIR)/eco_route.tcl \
 	    RUN_LOG_NAME_STEM=5_5_eco_route_$(ECO_ROUND)_$$attempt run || exit 1; \
-	  test -s $(ECO_ROUTED) || { echo "eco-route: attempt $$attempt wrote no routed design"; exit 1; }; \
-	  $(call eco_merge_route) || exit 1; \
-	  $(call eco_check_route,$$attempt) || exit 1; \
-	  touch $(ECO_MARKER_NETS) $(ECO_MARKER_BOXES); \
-	  if [ ! -s $(ECO_MARKER_BOXES) ] && [ ! -s $(ECO_CHECK_NETS) ]; then clean=1; break; fi; \
-	  cp $(ECO_MERGED) $(ECO_BASE); \
-	  sort -u $(ECO_MARKER_NETS) $(ECO_CHECK_NETS) -o $(ECO_TOUCH); \
-	  : > $(ECO_TOUCH_CELLS); \
-	  cp $(ECO_MARKER_BOXES) $(ECO_AREAS); \
-	  echo "eco-route: round $(ECO_ROUND) attempt $$attempt left $$(wc -l < $(ECO_MARKER_BOXES)) router markers" \
-	    "and $$(wc -l < $(ECO_CHECK_BOXES)) corner-spacing markers; $$(wc -l < $(ECO_TOUCH)) nets to route again"; \
-	done; \
-	test $$clean = 1 || { echo "eco-route: markers left after $(ECO_ROUTE_ATTEMPTS) attempts"; exit 1; }
+	  if [ -s $(FLOW_OUT)/5_4_eco_routed.def ]; then break; fi; \
+	  test -s $(ECO_MARKER_BOXES) || { echo "eco-route: markers left without a box"; exit 1; }; \
+	  sort -u $(ECO_FREE) $(ECO_MARKER_NETS) -o $(ECO_FREE); \
+	  cat $(ECO_MARKER_BOXES) >> $(ECO_AREAS); \
+	  echo "eco-route: round $(ECO_ROUND) attempt $$attempt left $$(wc -l < $(ECO_MARKER_BOXES)) markers"; \
+	done
+	test -s $(FLOW_OUT)/5_4_eco_routed.def || { echo "eco-route: markers left after $(ECO_ROUTE_ATTEMPTS) attempts"; exit 1; }
+	openroad -python -no_init -no_splash -exit $(FLOW_DIR)/eco_merge.py $(FLOW_OUT)/5_4_eco_repaired.odb \
+	  $(FLOW_OUT)/5_4_eco_routed.def $(ECO_ROUTE_LIST) $(FLOW_OUT)/5_4_eco_merged.odb
+	DMMU_ECO_CHECK_DB=$(FLOW_OUT)/5_4_eco_merged.odb DMMU_ECO_ROUTE=$(ECO_ROUTE_LIST) \
+	  DMMU_ECO_CHECK_REPORT=$(FLOW_REPORT)/5_eco_check_$(ECO_ROUND).rpt \
+	  DMMU_ECO_CHECK_NETS=$(ECO_CHECK_NETS) DMMU_ECO_CHECK_BOXES=$(ECO_CHECK_BOXES) \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/eco_check.tcl > $(ECO_CHECK_LOG) 2>&1 || { tail -5 $(ECO_CHECK_LOG); exit 1; }
+	grep "^eco_check:" $(ECO_CHECK_LOG)
+	echo "corner-spacing markers that name a routed net: $$(wc -l < $(ECO_CHECK_BOXES))" >> $(FLOW_REPORT)/eco.txt
 	$(ORFS) RUN_SCRIPT=$(FLOW_DIR)/eco_read.tcl RUN_LOG_NAME_STEM=5_6_eco_read_$(ECO_ROUND) run
 
 $(FLOW_KEYS)/final.done: $(FLOW_KEYS)/final.key

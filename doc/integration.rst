@@ -8,15 +8,18 @@ Block
 =====
 
 Stallion-DMMU is one flat ASAP7 block per core, clocked at 800 MHz from one
-clock, ``clk``. It holds 14 SRAM macros and 73,184 placed cells (run S3).
+clock, ``clk``. It holds 14 SRAM macros and 73,652 placed cells (run S8).
 Its ports and their protocols are specified in the Stallion-DMMU Interface,
 and its function in the Stallion-DMMU Specification.
 
-The block is not signed off. The figures below come from the routed
-database of run F2 and from the whole sign-off run on it, run S3
-(Stallion-DMMU Run Records), unless another run is named. They are replaced by those of
-the signed-off run when it exists. Section `Open items`_ lists what is
-still missing.
+The block is not signed off. Its sign-off run S8 fails only on the
+corner-to-corner spacing of wires that the ECO stage routed, in the
+routing and DRC checks, and the project's clock-skew check is over its
+limit. Section `Open items`_ gives both with their figures. Every other
+check of the sign-off run passes, timing in every mode and corner
+included. The figures below come from the final database of run S8 and
+from its sign-off run (Stallion-DMMU Run Records), unless another run is
+named. Run S8 is route R8 with the ECO stage of commit 449ed06.
 
 Views
 =====
@@ -57,8 +60,8 @@ macro, and when doc/pin_order.csv is not the pin table of the database.
 The constraints are read from the folder that holds ``constraints/``, and
 they take the port budgets' reference register from the sign-off command's
 ``sdc.tcl`` (/opt/signoff/sdc.tcl). The timing models are written without
-the constraints' input driving cell, whose BUFx4 adds 32.3 ps at SS to the
-mean clock arrival at the registers (run F2). The chip's own driver of each
+the constraints' input driving cell, whose BUFx4 adds 30.3 ps at SS to the
+mean clock arrival at the registers (run S8). The chip's own driver of each
 port takes its place.
 
 Outline and orientation
@@ -116,12 +119,12 @@ starting at x = 5.892 um. VSS has 26, the first starting at x = 3.252 um.
 The chip's grid connects to these straps, and the block has no other
 supply pin.
 
-The static drop inside the block, fed at its M9 pins, is 1.31% of the
-supply on VDD and 1.51% on VSS (run S3, typical corner, 72.8 mW on the
+The static drop inside the block, fed at its M9 pins, is 1.32% of the
+supply on VDD and 1.51% on VSS (run S8, typical corner, 73.4 mW on the
 workload). It rests on an assumed macro power of 1.5 mW per macro and 3 mW
 per 256x128 macro, so it is an estimate. The drop of the chip's grid down
 to these pins adds to it. Under the requirements' limit of 2% per rail, the
-chip's grid may therefore drop at most 0.69% on VDD and 0.49% on VSS at the
+chip's grid may therefore drop at most 0.68% on VDD and 0.49% on VSS at the
 block's pins, if the 2% is to hold at the cells with both grids included.
 
 Clock
@@ -133,7 +136,7 @@ it on M6. The clock runs at 800 MHz in the functional and BIST modes and at
 every register, clock gate and macro hangs on it.
 
 The next table gives the insertion delay from the ``clk`` pin at each
-corner, measured on the database of run F2 by ``make clock-insertion``.
+corner, measured on the database of run S8 by ``make clock-insertion``.
 Each corner is timed in a session of its own with the extracted
 parasitics. Arrivals are rising, midway between the early and late arrival
 of the 5% on-chip variation. The first rows take an ideal edge at the pin,
@@ -149,27 +152,28 @@ sign-off does.
      - TT
      - FF
    * - Registers, mean
-     - 393.0
-     - 305.4
-     - 255.7
+     - 371.9
+     - 291.3
+     - 245.8
    * - Registers, earliest to latest
-     - 347.4 to 445.7
-     - 271.9 to 357.9
-     - 229.2 to 309.3
+     - 348.3 to 412.3
+     - 267.2 to 327.7
+     - 220.9 to 280.8
    * - SRAM macros, earliest to latest
-     - 330.0 to 388.3
-     - 255.5 to 299.4
-     - 212.3 to 249.0
+     - 313.4 to 404.3
+     - 248.1 to 317.6
+     - 209.9 to 268.7
    * - Registers, mean, behind a BUFx4 driver
-     - 425.3
-     - 324.1
-     - 267.8
+     - 402.2
+     - 308.9
+     - 257.3
 
 The last row equals the mean clock arrival that sign-off reports for run
-S3 at each corner. Behind that driver the registers' arrivals spread over
-98.3 ps at SS, 86.0 ps at TT and 80.0 ps at FF. The port budgets below
-count from the registers' mean arrival, so the chip balances the clock at
-the neighbouring blocks' port registers to that mean.
+S8 at each corner (402.2, 308.9 and 257.3 ps at SS, TT and FF). Behind that driver the registers'
+arrivals spread over 64.0 ps at SS, 60.4 ps at TT and 60.7 ps at FF. The
+port budgets below count from the
+registers' mean arrival, so the chip balances the clock at the
+neighbouring blocks' port registers to that mean.
 
 Port timing
 ===========
@@ -178,7 +182,7 @@ Every output is driven straight from a flop, and every input reaches a flop
 through a few gates. Sign-off times each port against an external delay
 counted from the registers' mean clock arrival, with a BUFx4 driving every
 input and 4 fF on every output. The registers at the ports lie within
-53.5 ps of that mean at every corner (run S3), against 62.5 ps allowed. The
+40.2 ps of that mean at every corner (run S8), against 62.5 ps allowed. The
 budgets in the next table are the external delays as signed off in the
 functional and BIST modes. The minimum external delay is 0 everywhere.
 
@@ -264,7 +268,7 @@ most 681 flops (Stallion-DMMU BIST and Scan Plan).
 A BIST run starts on a rising edge of ``bist_start``, which is synchronous
 to ``clk``, or through the register port. The block raises
 ``l2_fill_hold`` and quiets its ports by itself. ``bist_done`` rises after
-7,559 cycles in mid-traffic (run S3), and ``bist_fail`` then holds one bit
+7,559 cycles in mid-traffic (run S8), and ``bist_fail`` then holds one bit
 per macro, 14 bits in all.
 
 SRAM macros and estimates
@@ -291,44 +295,34 @@ following figures rest on that view and are estimates.
 Open items
 ==========
 
-The block is not signed off. The items in the next table are open on the
-database of run F2, with their figures from the sign-off run S3.
-signoff/pending holds each sign-off item, and the Stallion-DMMU Run
-Records give the reasons.
+The items in the next table are open on the database of run S8.
+signoff/pending holds each of them, and the Stallion-DMMU Run Records give
+the causes and the attempts.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 66
+   :widths: 30 70
 
    * - Item
      - State
-   * - Detailed routing
-     - Two M4 spacing markers where the pins of the tag cache's way 1
-       macros meet the abutting way 0 macros. DRC and LVS are clean.
-   * - Setup at SS
-     - -21.5 ps on 7 endpoints, from ``rst_n``. F2 has no ECO stage.
-   * - Hold
-     - -16.4 ps at SS, -11.6 ps at TT and -10.5 ps at FF, scan links and
-       input ports.
-   * - Clock skew
-     - 98.3 ps at SS and 80.0 ps at FF against the project's 60 ps. Four
-       early macros clock only 13.9 to 19.0 ps before the mean at FF,
-       against 50 +- 30 ps.
-   * - Clock slew
-     - 71.6 ps at TT on 20 register clock pins of ``u_ret1``'s queue,
-       against 60 ps.
-   * - Data slew
-     - 163 pins over the 0.32 ns limit at SS, worst 0.433 ns, on the
-       scan-enable nets of ``u_ret1``'s queue.
-   * - Scan chain listing
-     - Chain 6 shifts all 681 flops, but the flow's listing holds 191 of
-       them, so the scan flush of the final netlist fails.
-   * - Mutants
-     - Two survive, with no test that catches them.
+   * - Corner spacing
+     - 327 corner-to-corner spacing markers in sign-off's routing check (89 on
+       M2, 236 on M3, 1 on M4, 1 on M6) and 111 in its sampled DRC windows
+       (27 M2.S.6, 84 M3.S.6). Each lies between a wire that the ECO stage
+       routed and a wire that its scratch route held as fixed metal, where
+       the detailed router does not judge the rule. The route without the
+       ECO passes the routing check but misses hold by 27.6 ps and setup by
+       2.3 ps in the flow's timing of its extracted wires, so S8 keeps the
+       ECO. Three ways to route the ECO's nets clean were tried and
+       missed.
+   * - Register clock skew
+     - 64.0 ps at SS and 60.7 ps at FF across the registers' clock pins,
+       against the project's 60 ps (run S8). Every macro clocks within its
+       window. Sign-off's own clock checks pass.
+   * - Repeatability
+     - Two routes of the same flow from clean clones differed (R7 and R8),
+       so a rebuild gives a database that is close to S8's, not equal.
    * - Hand-off views at chip level
      - No chip-level timing run or route has read the views. The abstract's
        obstructions cover its pins on their own layers, and it has none on
        the cut layers.
-   * - ``bist_fail`` width
-     - The Stallion-DMMU Interface gives 18 bits. The netlist has 14, one
-       per macro.

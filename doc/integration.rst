@@ -12,7 +12,7 @@ clock, ``clk``. It holds 14 SRAM macros and 73,652 placed cells (run S8).
 Its ports and their protocols are specified in the Stallion-DMMU Interface,
 and its function in the Stallion-DMMU Specification.
 
-The block is not signed off. Its sign-off run S8 fails only on the
+The block is not signed off. Its sign-off run S8 leaves open only the
 corner-to-corner spacing of wires that the ECO stage routed, in the
 routing and DRC checks, and the project's clock-skew check is over its
 limit. Section `Open items`_ gives both with their figures. Every other
@@ -296,8 +296,8 @@ Open items
 ==========
 
 The items in the next table are open on the database of run S8.
-signoff/pending holds each of them, and the Stallion-DMMU Run Records give
-the causes and the attempts.
+signoff/pending holds the first two, and the Stallion-DMMU Run Records
+give the causes and the attempts.
 
 .. list-table::
    :header-rows: 1

@@ -12,75 +12,76 @@ four tags with each line fill. A sweep engine clears revoked tags. The L2's
 macro has a BIST collar, and the flops are scanned. The block is flat in ASAP7
 at 800 MHz.
 
-![Routed layout, run S7](runs/layout_s7.png)
+![Routed layout, run S8](runs/layout_s8.png)
 
-The picture shows the GDS of run S7, M4 to M7 only: M4 blue, M5 red, M6
+The picture shows the GDS of run S8, M4 to M7 only: M4 blue, M5 red, M6
 green, M7 orange. The fill bus runs north-south through the corridor at 58%
 of the width. The RTL is frozen at commit c0d9863.
 
-The design is not signed off. The latest whole run is S7: the flow from
-synthesis of commit d1ff65e to a detailed route with no marker (R8,
+The design is not signed off. The latest whole run is S8: route R8 (the
+flow from synthesis of commit d1ff65e to a detailed route with no marker,
 1 h 39 min, detailed route 1 h 5 min at 35.2 GB on 11 threads), then
-``make signoff RECORD=--record`` with the ECO stage of commit e05ec91
-(ECO 1 h 9 min, sign-off 27 min). Its verdict is SIGNOFF FAIL with 26
-checks passed and two failed: routing (327 corner-spacing markers, 89 on
-M2 and 236 on M3) and drc (27 M2.S.6 and 84 M3.S.6 corner spacings in
-the sampled windows). Slack passes in every mode and corner (setup
-+27.7 ps at SS, hold +5.0 ps at FF), and so do electrical, clocks, lvs,
-IR drop (1.51%), power, equivalence and gate-level simulation. The two
-failing items stand in signoff/pending. The project's checks did not run
-in S7, since ``make signoff`` stops at the verdict (runs/runs.rst, R8,
-W1, E12, S7a, E13 and S7).
+``make signoff RECORD=--record`` in the same clone at commit 449ed06. It
+rebuilt the ECO stage (1 h 7 min), whose database had the content of S7's,
+so the final stage stood, and then ran the hand-off views, sign-off
+(27 min) and the project's checks. S8 is not a run from a clean checkout. Its verdict is SIGNOFF OPEN with 26 checks passed and two open
+under signoff/pending: routing (327 corner-spacing markers) and drc (27
+M2.S.6 and 84 M3.S.6 corner spacings in the sampled windows). Every marker
+lies between a wire that the ECO routed and a wire that its scratch route
+held as fixed metal, where the detailed router does not judge the rule
+(run D1). Slack passes in every mode and corner (setup +27.7 ps at SS,
+hold +5.0 ps at FF), and so do electrical, clocks, lvs, IR drop (1.51%),
+power, equivalence and gate-level simulation. Of the project's checks,
+the floorplan, Vt mix, scan flush and reset checks pass; register clock
+skew is 64.0 ps at SS and 60.7 ps at FF against 60 ps, listed in
+signoff/pending (runs/runs.rst, D1, E14, E15, E16 and S8).
 
 ## Targets and results
 
 The table gives each target of the requirements with the figure measured so
-far and the run that produced it (runs/runs.rst). Runs C6, G3 and R4 are the
-flow of commit df227f1 on the RTL of commit c0d9863, and F2 is R4's
-database taken to the final stage without the ECO. S3 is the whole
-sign-off run on F2 (runs/s3_signoff.txt, runs/s3_figures.txt,
-runs/signoff.csv). Runs C7, G5 and R5 are the flow of commit 89a5e9f on
-the same RTL, and F3 is R5's database taken to the final stage without the
-ECO; E3 is the flow's own timing of R5's extracted route. R8 is the flow
-of commit d1ff65e from a clean clone to the route, E13 its ECO stage of
-commit e05ec91, and S7 the sign-off run on that database
-(runs/s7_signoff.txt, runs/s7_figures.txt, runs/signoff.csv). CI run P14
-is the CI script in a clean clone of commit e138007.
+far and the run that produced it (runs/runs.rst). Runs C7, G5 and R5 are
+the flow of commit 89a5e9f on the RTL of commit c0d9863, and F3 is R5's
+database taken to the final stage without the ECO. R8 is the flow of
+commit d1ff65e from a clean clone to the route, E16 the ECO stage of
+commit 449ed06 on it, and S8 the sign-off run and project checks on that
+database (runs/s8_signoff.txt, runs/s8_figures.txt, runs/signoff.csv).
+S3 is an earlier sign-off run (runs/s3_figures.txt). CI run P16 is the
+CI script in a clean clone of commit 8526b8d.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, setup at SS with OCV | 1.25 ns | met: +27.7 ps (func and bist); shift met | S7 |
-| Hold, 10 ps uncertainty | met at every corner | met: +12.0 ps SS, +7.9 ps TT, +5.0 ps FF | S7 |
-| Registers at ports near the mean clock | 62.5 ps | 40.2 ps at worst | S7 |
-| Register clock skew (project check) | 60 ps | 82.8 ps SS, 61.5 ps FF (F3: 78.4 and 71.5 ps; F2: 98.3 and 80.0 ps); on placement parasitics 66.0 and 50.2 ps | R6, F3, C8, `make clock-check` |
-| Clock-pin slew at TT | 60 ps | 71.6 ps on 20 pins | S3 |
-| Data slew | 0.32 ns | met at SS, TT and FF (electrical passes) | S7 |
-| Operations on TLB hits | 2 per cycle | 2.000 | S3, bench `test=workload` |
-| Operation to address and fault | at most 5 cycles | 4 | S3 |
-| Capability-load data to result | at most 5 cycles | 4 | S3 |
-| BIST, start to done | at most 50,000 cycles | 7,559 | S3, bench `test=bist_reg` |
-| BIST reaches every macro | 14 macros (TC_WAYS 2) | a stuck bit in each macro sets only its fail bit; both starts pass on the netlist of F2 | BF1, BG2 |
+| Clock, setup at SS with OCV | 1.25 ns | met: +27.7 ps (func and bist); shift met | S8 |
+| Hold, 10 ps uncertainty | met at every corner | met: +12.0 ps SS, +7.9 ps TT, +5.0 ps FF | S8 |
+| Registers at ports near the mean clock | 62.5 ps | 40.2 ps at worst | S8 |
+| Register clock skew (project check) | 60 ps | 64.0 ps SS, 60.7 ps FF, pending (R6: 82.8 and 61.5 ps; F3: 78.4 and 71.5 ps; F2: 98.3 and 80.0 ps) | S8, `make clock-check` |
+| Clock-pin slew | 60 ps | 30.9 ps at worst (clocks passes) | S8 |
+| Data slew | 0.32 ns | met at SS, TT and FF (electrical passes) | S8 |
+| Operations on TLB hits | 2 per cycle | 2.000 | S8, bench `test=workload` |
+| Operation to address and fault | at most 5 cycles | 4 | S8 |
+| Capability-load data to result | at most 5 cycles | 4 | S8 |
+| BIST, start to done | at most 50,000 cycles | 7,559 | S8, bench `test=bist_reg` |
+| BIST reaches every macro | 14 macros (TC_WAYS 2) | a stuck bit in each macro sets only its fail bit; both starts pass on the netlist of S8 | BF2, BG3 |
 | Starting utilization | 53% | 53.5% at placement (buffers out, as the plan counts) | P9 |
-| Outline | 3:2, east-west | core 273.35 x 181.98 um (1.502:1), die 277.43 x 186.28 um (51,680 um2, goal at most 52,200) | S3 |
-| Scan | at most 16 chains of 800 flops | 16 chains, longest 681; all 16 flush through F3's netlist | C7, F3 |
-| Cells | about 50,000 | 65,644 synthesized, 73,423 routed | F3 |
-| SLVT share | at most 35% of cells | 8.4% | F3, `make vt-mix` |
-| Early macro clocks (DR-12) | macro inputs meet hold with hold cells at no more than 1% of them; early macros 10 to 80 ps before the mean, bitmaps within 40 ps | met: 17.9 to 55.4 ps early, bitmaps -32.3 to +21.7 ps; inputs keep 52.0 ps of setup (SS) and 4.7 ps of hold (FF); 3 hold cells at 2,372 macro inputs | F3, `make clock-check`, `make macro-inputs` |
+| Outline | 3:2, east-west | core 273.35 x 181.98 um (1.502:1), die 277.43 x 186.28 um (51,680 um2, goal at most 52,200) | S8 |
+| Scan | at most 16 chains of 800 flops | 16 chains, longest 681; all 16 flush through S8's netlist | S8, `make scan-flush-final` |
+| Cells | about 50,000 | 65,644 synthesized, 73,652 placed in the final database | S8 |
+| SLVT share | at most 35% of cells | 8.4% | S8, `make vt-mix` |
+| Early macro clocks (DR-12) | macro inputs meet hold with hold cells at no more than 1% of them; early macros 10 to 80 ps before the mean, bitmaps within 40 ps | met: early macros 36.7 to 58.9 ps early at SS and 15.4 to 36.0 ps at FF, bitmaps -20.0 to +32.2 ps (S8); inputs keep 52.0 ps of setup (SS) and 4.7 ps of hold (FF) with 3 hold cells at 2,372 macro inputs (F3) | S8, F3, `make clock-check`, `make macro-inputs` |
 | Hold cells | counted | 2,850 after the tree and 3,474 after global route (R5: 3,189 and 3,678) | C8, G6 |
-| Signal layers | M1 to M7 | M1 to M7; M8 and M9 carry only power | S3 |
-| Static IR drop | 2% per rail | 1.51% at worst | S7 |
-| Power, workload at TT | none | 73.4 mW, 59.1 mW of it the macros' assumed power | S7 |
-| Coverage | 90% of lines and branches | 99.25% and 98.34% | S3 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20; the two survivors proved equivalent | S3, T5 |
-| Netlist against RTL and synthesis | proved equal | equiv and rtl pass on the final netlist | S3 |
-| Gate-level simulation | every run, random and all-ones starts | 24 of 24 pass | S3 |
-| Structure and crossings | clean | pass, 72 unread capability bits listed with their reason | S3 |
-| Routing | clean | 327 corner-spacing markers (89 M2, 236 M3, 1 M4, 1 M6), pending; the router ends with none on R8 | S7, R8 |
-| DRC, LVS | clean | LVS passes; DRC: 27 M2.S.6 and 84 M3.S.6 in the sampled windows, pending | S7 |
-| Antennas | clean | the kit has no antenna rules | S3 |
+| Signal layers | M1 to M7 | M1 to M7; M8 and M9 carry only power | S8 |
+| Static IR drop | 2% per rail | 1.32% VDD, 1.51% VSS | S8 |
+| Power, workload at TT | none | 73.4 mW, 59.1 mW of it the macros' assumed power | S8 |
+| Coverage | 90% of lines and branches | 99.25% and 98.34% | S8 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20; the two survivors proved equivalent | S8, T5 |
+| Netlist against RTL and synthesis | proved equal | equiv and rtl pass on the final netlist | S8 |
+| Gate-level simulation | every run, random and all-ones starts | 24 of 24 pass | S8 |
+| Structure and crossings | clean | pass, 72 unread capability bits listed with their reason | S8 |
+| Routing | clean | 327 corner-spacing markers (89 M2, 236 M3, 1 M4, 1 M6) between ECO-routed and held wires, pending; R8 without the ECO passes | S8, D1 |
+| DRC, LVS | clean | LVS passes; DRC: 27 M2.S.6 and 84 M3.S.6 in the sampled windows, pending | S8 |
+| Antennas | clean | the kit has no antenna rules | S8 |
 | Detailed route, time and memory | within one session | 1 h 5 min 21 s, 35.2 GB on 11 threads, no marker left (R8) | R8 |
-| ECO route of the touched nets | within one session | three rounds in 1 h 9 min: 1,442, 97 and 23 nets routed, no marker left | E13 |
-| CI | about 20 minutes | 12 min 9 s | P14 |
+| ECO route of the touched nets | within one session | three rounds in 1 h 7 min: 1,442, 97 and 23 nets routed, no router marker left; the router's check counts 306, 37 and 3 corner-spacing markers on them | E16 |
+| CI | about 20 minutes | 23 min 1 s at low priority beside sign-off run S8; 13 min 23 s alone (P15) | P16, P15 |
 
 ## Use
 
@@ -131,46 +132,66 @@ the targets that it does not measure.
 Closed: full-size RTL of every unit, frozen at commit c0d9863; the twelve-run
 bench with the reference model's vectors; coverage and mutants in CI; two
 Murphi models; constraints for the func, bist and shift modes; the flow to a
-fully routed database with no router marker and its GDS (runs R5 and F3);
-the scan flush of every chain through F3's netlist; the whole sign-off run
-in every mode at SS, TT and FF with setup and hold met (run S7); LVS
-clean (S7); IR drop, power, equivalence, gate-level simulation and
-crossings pass; the
-project's checks of utilization, Vt mix, scan chains, clock skew, scan
-flush and reset, each seen to fail on a doctored input; CI with the test
-and the flow side by side (run P14, 12 min 9 s).
+fully routed database with no router marker and its GDS (R8); the ECO
+stage that repairs setup, hold and slew on the extracted route in three
+rounds; the whole sign-off run in every mode at SS, TT and FF with setup
+and hold met (S8); LVS clean; IR drop, power, equivalence, gate-level
+simulation and crossings pass; the project's checks of utilization,
+floorplan, Vt mix, scan chains, scan flush and reset, each seen to fail on
+a doctored input; BIST with a stuck bit in each of the 14 macros (BF2);
+CI with the test and the flow side by side (P16).
 
-Open, each with its figure and its cause in runs/runs.rst. The pending
-list holds the project's clock check and the two corner-spacing items of
-S7.
+Open, each with its figure and its cause in runs/runs.rst. signoff/pending
+lists the first two.
 
-- Routing and DRC on S7: 327 corner-spacing markers in the routing check
-  and 111 in the sampled DRC windows, on nets all over the block. The
-  detailed router does not judge the rule. They are not yet traced to
-  route R8 or to the ECO's scratch routes.
+- Corner spacing on the ECO's routes: 327 markers in sign-off's routing
+  check and 111 in its sampled DRC windows (S8). Each lies between a wire
+  that the ECO routed and a wire that its scratch route held as special
+  wiring, where the detailed router does not judge the rule (D1). R8
+  without the ECO passes the routing check. Three ways missed: the scratch
+  route itself (E13, E16), freeing the held nets around the markers (E14,
+  stopped at a full route's pace) and routing the named nets again on the
+  merged design (E15, 203 to 233 markers an attempt). The ECO stage counts
+  these markers in its report. A route of the touched nets among routed
+  neighbours, which the router judges, ran at a third of a full route's
+  pace in E1 and was not tried again.
+- Register clock skew is 64.0 ps at SS and 60.7 ps at FF on S8 against the
+  project's 60 ps, the fifth routed miss and the closest (F1 101.5 ps, F2
+  98.3 ps, F3 78.4 ps, R6 82.8 ps at SS). Sign-off's own clock checks
+  pass. S8's late end was not traced; on R6 it was 11 gated families of
+  the tag cache behind two of the tree builder's delay buffers (C8).
+- Release 1.0 is not made: S8 is not signed off and is not a run from a
+  clean checkout. The hand-off views build from S8's database and their
+  checks pass (S8), and the integration notes, the BIST and scan plan and
+  the pin table are brought to S8.
 - The ECO session loses the wire of one untouched net in each round
-  (``l1t_wb_valid`` in rounds 2 and 3 of E13), which is routed again
-  with the touched nets. The cause is not traced.
+  (``u_pipe0.accept_cap_fault[0]`` in round 1, ``l1t_wb_valid`` in rounds
+  2 and 3 of E16), which is routed again with the touched nets. The cause
+  is not traced.
 - Two clean clones of the same flow gave different routes (R7 and R8:
   23,846 and 24,114 markers after the first pass), so the flow does not
-  repeat exactly.
-- Register clock skew is 82.8 ps at SS and 61.5 ps at FF on route R6
-  against the project's 60 ps, the fourth routed miss (F1 101.5 ps, F2
-  98.3 ps, F3 78.4 ps at SS). The tree without the gate chain (commit
-  55bbb14) took the skew at FF from 71.5 to 61.5 ps. At SS the late end
-  is 11 gated families of the tag cache behind two of the tree builder's
-  delay buffers, 46 to 70 um from an earlier tap, so the branch rounds
-  find no tap for them (run C8).
-- DR-12 is closed on F3 under the revised acceptance (specification,
-  Clock): the early macros clock 17.9 to 55.4 ps before the mean, and
-  their inputs keep 52.0 ps of setup at SS and 4.7 ps of hold at FF with
-  3 hold cells at the 2,372 macro inputs.
+  repeat exactly. The ECO stage repeated exactly (E13 and E16).
 - Mutants 18 and 100 survive in sign-off's mutants check, which does not
   read proofs. `make mutant-proofs` proves both equivalent to the RTL,
   the proof of 18 under the pipe's asserted rule that a DTLB flush comes
   only while the pipe is idle (runs/bench_closure.rst, run T5).
-- `make handoff` built the views from S7's database inside its
-  `make signoff`, and their own pin, obstruction and macro-reference
-  checks passed, but the block is not signed off and no release has been
-  made. The integration notes and the BIST and scan plan still carry
-  figures of runs F2, S1 and S3.
+
+## Hand-off
+
+`make handoff` writes the views into build/handoff from the final
+database: the GDS with each SRAM referenced by name, the LEF abstract, the
+Verilog netlist with and without supply pins, Liberty for SS, TT and FF
+(each corner in a session of its own), the SPEF, the SDC of the func, bist
+and shift modes, and the pin table. It stops when a view is missing or
+empty, when the abstract leaves out a pin, a supply pin or a routing
+layer's obstruction, when the GDS does not reference every macro, and when
+doc/pin_order.csv is not the database's pin table. The views are not
+committed. doc/integration.rst is the datasheet for the chip team and
+doc/bist_scan_plan.rst the BIST and scan plan.
+
+Known limits of the views of S8: the block is not signed off (corner
+spacing and register skew above); the macros have a typical-only timing
+view, so every time that passes a macro is an estimate; no chip-level run
+has read the views. Build times of S8 on this machine (15 cores): route R8
+1 h 39 min from synthesis, the ECO stage 1 h 7 min, sign-off 27 min at
+-j 14, and the project's checks @pc_time@.

@@ -24,7 +24,7 @@ alternates by column and by address bit 0. The 64-word macros ignore
 addresses 64 and up. The engine takes 5,378 cycles. From start to
 ``bist_done`` the bench measures 7,559 cycles in mid-traffic (run S8,
 ``test=bist_reg``), 9.45 us at 800 MHz. With idle ports both starts take
-7,469 cycles on the RTL (run BF2) and @bg_cycles@ on the final netlist of run S8
+7,469 cycles on the RTL (run BF2) and 7,469 on the final netlist of run S8
 (run BG3). The limit is 50,000 cycles.
 
 ``bist_done`` stays high until the next start is accepted. ``bist_fail``

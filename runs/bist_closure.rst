@@ -37,6 +37,17 @@ The table below gives the figures of both runs.
        rerun
      - all 14 bits 0 from both starts, a planted bit found
      - 7,469 cycles from each start, equal to the RTL
+   * - BF2
+     - RTL of commit c0d9863 in the checkout of commit bdf2b11, clean and
+       with a stuck bit in each of the 14 macros
+     - 14 of 14 faults set their own bit alone, from the pin and from the
+       register port; clean run all 0 (runs/bf2_bist_faults.txt)
+     - 7,469 cycles from each start
+   * - BG3
+     - 6_final.v of run S8, in S8's ``make signoff``
+     - all 14 bits 0 from both starts, a stuck bit in the last macro sets
+       bit 13 alone (runs/bg3_bist_gate.txt)
+     - 7,469 cycles from each start, equal to the RTL
 
 The bench of the sign-off configuration measures 7,559 cycles for
 ``test=bist_reg`` (run S1), which starts BIST in mid-traffic and counts from

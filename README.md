@@ -32,9 +32,9 @@ held as fixed metal, where the detailed router does not judge the rule
 (run D1). Slack passes in every mode and corner (setup +27.7 ps at SS,
 hold +5.0 ps at FF), and so do electrical, clocks, lvs, IR drop (1.51%),
 power, equivalence and gate-level simulation. Of the project's checks,
-the floorplan, Vt mix, scan flush and reset checks pass; register clock
-skew is 64.0 ps at SS and 60.7 ps at FF against 60 ps, listed in
-signoff/pending (runs/runs.rst, D1, E14, E15, E16 and S8).
+the floorplan, Vt mix, scan flush, reset and gate-level BIST checks pass;
+register clock skew is 64.0 ps at SS and 60.7 ps at FF against 60 ps,
+listed in signoff/pending (runs/runs.rst, D1, E14, E15, E16, S8 and BG3).
 
 ## Targets and results
 
@@ -194,4 +194,4 @@ spacing and register skew above); the macros have a typical-only timing
 view, so every time that passes a macro is an estimate; no chip-level run
 has read the views. Build times of S8 on this machine (15 cores): route R8
 1 h 39 min from synthesis, the ECO stage 1 h 7 min, sign-off 27 min at
--j 14, and the project's checks @pc_time@.
+-j 14, and the project's checks 20 min.

@@ -66,7 +66,7 @@ CI script in a clean clone of commit 8526b8d.
 | Scan | at most 16 chains of 800 flops | 16 chains, longest 681; all 16 flush through S8's netlist | S8, `make scan-flush-final` |
 | Cells | about 50,000 | 65,644 synthesized, 73,652 placed in the final database | S8 |
 | SLVT share | at most 35% of cells | 8.4% | S8, `make vt-mix` |
-| Early macro clocks (DR-12) | macro inputs meet hold with hold cells at no more than 1% of them; early macros 10 to 80 ps before the mean, bitmaps within 40 ps | met: early macros 36.7 to 58.9 ps early at SS and 15.4 to 36.0 ps at FF, bitmaps -20.0 to +32.2 ps (S8); inputs keep 52.0 ps of setup (SS) and 4.7 ps of hold (FF) with 3 hold cells at 2,372 macro inputs (F3) | S8, F3, `make clock-check`, `make macro-inputs` |
+| Early macro clocks (DR-12) | macro inputs meet hold with hold cells at no more than 1% of them; early macros 10 to 80 ps before the mean, bitmaps within 40 ps | met: early macros 36.7 to 58.9 ps early at SS and 15.4 to 36.0 ps at FF, bitmaps -20.0 to +32.2 ps; inputs keep 75.5 ps of setup (SS) and 8.3 ps of hold (FF) with 3 hold cells at 2,372 macro inputs | S8, `make clock-check`, `make macro-inputs` |
 | Hold cells | counted | 2,850 after the tree and 3,474 after global route (R5: 3,189 and 3,678) | C8, G6 |
 | Signal layers | M1 to M7 | M1 to M7; M8 and M9 carry only power | S8 |
 | Static IR drop | 2% per rail | 1.32% VDD, 1.51% VSS | S8 |

@@ -264,3 +264,26 @@ order also holds for F2. The SPEF is the one that the final stage wrote
 before the rename, so its 32 scan-port nets carry the old names
 (scan_port_inN and scan_port_outN without the _y). The insertion delays
 of H2 are in the Stallion-DMMU Integration Notes (section Clock).
+
+Run H3
+======
+
+Run H3 is ``make handoff`` inside run S8's ``make signoff`` (commit
+449ed06), on S8's final database, from 02:45 to 02:48. Every view was
+written and every check passed: the three timing models each hold 1,560
+setup, 1,560 hold and 1,456 clock-to-output arcs, and no port path passes
+a macro (0 of 4,223 input endpoints and 0 of 1,377 output startpoints are
+macro pins); the LEF abstract holds 3,091 signal and 2 supply pins and
+obstructs M1 to M9; the GDS references all 14 macros by name, each an
+empty cell; the pin table of the database equals doc/pin_order.csv. The
+sizes of the views::
+
+    dmmu.gds 123,245,880   dmmu.lef 479,885   dmmu.spef 146,286,181
+    dmmu.v 9,919,954       dmmu_pg.v 22,756,724
+    dmmu_ss.lib 2,489,246  dmmu_tt.lib 2,485,938  dmmu_ff.lib 2,484,190
+
+``make clock-insertion`` on the same database afterwards gave the
+insertion delays of the Stallion-DMMU Integration Notes (section Clock,
+runs/s8_clock_insertion.txt). The older list above of what the views
+lack still holds, except the ``bist_fail`` width, which the Stallion-DMMU
+Interface now gives as 14 bits.

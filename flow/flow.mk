@@ -13,6 +13,13 @@ else
 
 FLOW_HOME   ?= /opt/orfs/flow
 NUM_CORES   ?= 8
+
+# Threads by stage. The detailed router's result depends on its thread count
+# and its memory grows with it (35 GB on 11 threads), so each stage has a
+# fixed count. NUM_CORES on the command line overrides all of them.
+PLACE_CORES ?= 8
+ROUTE_CORES ?= 11
+ECO_CORES   ?= 14
 FLOW_DIR    := $(abspath flow)
 FLOW_WORK   := $(abspath build/flow)
 FLOW_KEYS   := $(FLOW_WORK)/keys
@@ -91,6 +98,10 @@ $(FLOW_KEYS)/final.key: $(FLOW_KEYS)/eco.done FORCE
 # ----------------------------------------------------------------------------
 # Stages: each saves its database, and a failed stage leaves no done mark
 # ----------------------------------------------------------------------------
+$(FLOW_KEYS)/synth.done $(FLOW_KEYS)/floorplan.done $(FLOW_KEYS)/place.done: NUM_CORES = $(PLACE_CORES)
+$(FLOW_KEYS)/cts.done $(FLOW_KEYS)/grt.done $(FLOW_KEYS)/route.done: NUM_CORES = $(ROUTE_CORES)
+$(FLOW_KEYS)/eco.done $(FLOW_KEYS)/final.done: NUM_CORES = $(ECO_CORES)
+
 $(FLOW_KEYS)/synth.done: $(FLOW_KEYS)/synth.key
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	touch $@
@@ -101,7 +112,7 @@ $(FLOW_KEYS)/floorplan.done: $(FLOW_KEYS)/floorplan.key
 
 $(FLOW_KEYS)/place.done: $(FLOW_KEYS)/place.key
 	$(ORFS) do-place
-	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk place-timing
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk place-timing NUM_CORES=$(NUM_CORES)
 	touch $@
 
 $(FLOW_KEYS)/cts.done: $(FLOW_KEYS)/cts.key
@@ -136,7 +147,7 @@ $(FLOW_KEYS)/eco.done: $(FLOW_KEYS)/eco.key
 	  $(ORFS) DMMU_ECO_FROM=$$from DMMU_ECO_ROUND=$$round RUN_SCRIPT=$(FLOW_DIR)/eco.tcl \
 	    RUN_LOG_NAME_STEM=5_4_eco_$$round run || exit 1; \
 	  if [ ! -s $(ECO_NETS) ]; then break; fi; \
-	  $(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk eco-route ECO_ROUND=$$round || exit 1; \
+	  $(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk eco-route ECO_ROUND=$$round NUM_CORES=$(NUM_CORES) || exit 1; \
 	  cp $(FLOW_OUT)/5_route.odb $(FLOW_OUT)/5_4_eco_round$$round.odb; \
 	  from=5_4_eco_round$$round.odb; \
 	done

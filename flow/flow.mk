@@ -277,6 +277,17 @@ clock-check:
 	done; \
 	exit $$status
 
+# The registers at both ends of the clock arrivals and their clock paths,
+# one corner per session (scripts/clock_ends.tcl)
+.PHONY: clock-ends
+clock-ends:
+	@mkdir -p $(CHECK_WORK)
+	for corner in $(CLOCK_CORNERS); do \
+	  DMMU_ODB=$(CLOCK_ODB) DMMU_SPEF=$(CLOCK_SPEF) DMMU_REPORT=$(CHECK_WORK)/clock_ends_$$corner.txt \
+	    $(ORFS) WORK_HOME=$(CHECK_WORK) CORNERS=$$corner RUN_SCRIPT=$(abspath scripts/clock_ends.tcl) \
+	    RUN_LOG_NAME_STEM=clock_ends_$$corner run || exit 1; \
+	done
+
 # Worst setup and hold paths in each mode at each corner, one session each.
 # The final database is read with its extracted SPEF.
 PATHS_ODB     ?= $(FLOW_OUT)/6_final.odb

@@ -105,6 +105,7 @@ OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout and Python 3.
 | `make scan-flush`, `scan-flush-final`, `reset-x` | Scan shift through every chain of a gate-level netlist, and the four-state run in which no control output is unknown after reset. |
 | `make mutant-proofs` | Unbounded equivalence proofs of the surviving mutants against the RTL, each with a control mutant that must fail. |
 | `make bist-faults`, `bist-gate` | BIST with a stuck bit planted in each macro in turn, and BIST from both starts on the final netlist. |
+| `make clock-ends` | The registers at both ends of the clock arrivals at SS and FF, with their clock paths. |
 | `make timing-paths`, `make macro-inputs`, `make picture` | Worst setup and hold paths of each mode at each corner; clock offset, setup and hold slack and hold cells at each SRAM's inputs at SS and FF; a picture of the routed GDS. |
 | `make check-faults` | Each project check on a doctored database, which it must fail. |
 | `make eco-faults` | The ECO merge on small cases of ASAP7 cells (tests/cases/eco): it must take the routed nets' wires, patches and generated vias, keep a held net's wire, and stop on a missing or unrouted net; the ECO's corner check must take two M3 corners 14 nm apart when one net is routed. |
@@ -158,7 +159,10 @@ lists the first two.
 - Register clock skew is 64.0 ps at SS and 60.7 ps at FF on S8 against the
   project's 60 ps, the fifth routed miss and the closest (F1 101.5 ps, F2
   98.3 ps, F3 78.4 ps, R6 82.8 ps at SS). Sign-off's own clock checks
-  pass. S8's late end was not traced; on R6 it was 11 gated families of
+  pass. S8's late end is four flops on one leaf of the register tree,
+  behind a branch buffer whose net reaches 15 inputs over 88 x 65 um with
+  up to 143 ps of slew at its far end; without them the skew is 53.8 ps at
+  SS and 56.4 ps at FF (W2). On R6 the late end was 11 gated families of
   the tag cache behind two of the tree builder's delay buffers (C8).
 - Release 1.0 is not made: S8 is not signed off and is not a run from a
   clean checkout. The hand-off views build from S8's database and their
@@ -166,8 +170,9 @@ lists the first two.
   the pin table are brought to S8.
 - The ECO session loses the wire of one untouched net in each round
   (``u_pipe0.accept_cap_fault[0]`` in round 1, ``l1t_wb_valid`` in rounds
-  2 and 3 of E16), which is routed again with the touched nets. The cause
-  is not traced.
+  2 and 3 of E16), which is routed again with the touched nets. The
+  incremental global route drops it after the repair (W3); which repair
+  step marked the net as changed was not traced.
 - Two clean clones of the same flow gave different routes (R7 and R8:
   23,846 and 24,114 markers after the first pass), so the flow does not
   repeat exactly. The ECO stage repeated exactly (E13 and E16).

@@ -89,8 +89,14 @@ FLOW_ECO_STEPS := $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/ec
                   $(FLOW_DIR)/eco_check.tcl \
                   $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_merge.py $(FLOW_DIR)/eco_read.tcl
 
-$(FLOW_KEYS)/eco.key: $(FLOW_KEYS)/route.done FORCE
-	@$(call flow_key,eco,$(FLOW_OUT)/5_3_fillcell.odb $(FLOW_OUT)/5_1_grt.sdc $(FLOW_LIBRARY) $(FLOW_CONSTRAINTS) $(FLOW_ECO_STEPS))
+# The ECO's own settings enter its key, so that a change of them reruns it
+$(FLOW_KEYS)/eco.settings: FORCE
+	@mkdir -p $(FLOW_KEYS)
+	@echo "ECO_ROUNDS=$(ECO_ROUNDS) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_KEYS)/eco.key: $(FLOW_KEYS)/route.done $(FLOW_KEYS)/eco.settings FORCE
+	@$(call flow_key,eco,$(FLOW_OUT)/5_3_fillcell.odb $(FLOW_OUT)/5_1_grt.sdc $(FLOW_LIBRARY) $(FLOW_CONSTRAINTS) $(FLOW_ECO_STEPS) $(FLOW_KEYS)/eco.settings)
 
 $(FLOW_KEYS)/final.key: $(FLOW_KEYS)/eco.done FORCE
 	@$(call flow_key,final,$(FLOW_OUT)/5_route.odb $(FLOW_OUT)/5_route.sdc $(FLOW_LIBRARY))
@@ -168,7 +174,12 @@ $(FLOW_KEYS)/eco.done: $(FLOW_KEYS)/eco.key
 # again did not converge (run E15), so these markers stand as an open item.
 ECO_ROUND            ?= 1
 ECO_ROUTE_ATTEMPTS   ?= 3
-ECO_ROUTE_PASSES     ?= 12
+
+# The router's count still fell in the last of 12 passes of every attempt
+# of run E17 (8 to 5, 8 to 7, 5 to 3 markers), where a late pass took 2 s
+# to 4 min, and the stage stopped with 3 markers left after its third
+# attempt. So each attempt runs up to 24 passes.
+ECO_ROUTE_PASSES     ?= 24
 ECO_FREE             := $(FLOW_OUT)/5_4_eco_free.txt
 ECO_AREAS            := $(FLOW_OUT)/5_4_eco_areas.txt
 ECO_ROUTE_LIST       := $(FLOW_OUT)/5_4_eco_route_nets.txt

@@ -79,7 +79,7 @@ CI script in a clean clone of commit 67f0677.
 | Routing | clean | 327 corner-spacing markers (89 M2, 236 M3, 1 M4, 1 M6) between ECO-routed and held wires, pending; R8 without the ECO passes | S8, D1 |
 | DRC, LVS | clean | LVS passes; DRC: 27 M2.S.6 and 84 M3.S.6 in the sampled windows, pending | S8 |
 | Antennas | clean | the kit has no antenna rules | S8 |
-| Detailed route, time and memory | within one session | 1 h 5 min 21 s, 35.2 GB on 11 threads, no marker left (R8) | R8 |
+| Detailed route, time and memory | within one session | 1 h 5 min 21 s, 35.2 GB on 11 threads, no marker left (R8); 1 h 23 min 56 s, 35.4 GB, no marker left (R9) | R8, R9 |
 | ECO route of the touched nets | within one session | three rounds in 1 h 7 min: 1,442, 97 and 23 nets routed, no router marker left; the router's check counts 306, 37 and 3 corner-spacing markers on them | E16 |
 | CI | about 20 minutes | 15 min 47 s (P17, beside two timing-report runs); 13 min 23 s alone (P15) | P17, P15 |
 
@@ -173,9 +173,12 @@ lists the first two.
   2 and 3 of E16), which is routed again with the touched nets. The
   incremental global route drops it after the repair (W3); which repair
   step marked the net as changed was not traced.
-- Two clean clones of the same flow gave different routes (R7 and R8:
-  23,846 and 24,114 markers after the first pass), so the flow does not
-  repeat exactly. The ECO stage repeated exactly (E13 and E16).
+- Two clean clones of the same flow gave different routes (R7, R8 and
+  R9: 23,846, 24,114 and 23,476 markers after the first pass), so the
+  flow does not repeat exactly. The first difference is in synthesis:
+  the order, and so the names, of 168 assignment buffers in the sweep
+  engine's span decoder changes from one synthesis to the next (W4). The
+  ECO stage repeated exactly on one route (E13 and E16).
 - Mutants 18 and 100 survive in sign-off's mutants check, which does not
   read proofs. `make mutant-proofs` proves both equivalent to the RTL,
   the proof of 18 under the pipe's asserted rule that a DTLB flush comes

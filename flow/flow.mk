@@ -174,12 +174,7 @@ $(FLOW_KEYS)/eco.done: $(FLOW_KEYS)/eco.key
 # again did not converge (run E15), so these markers stand as an open item.
 ECO_ROUND            ?= 1
 ECO_ROUTE_ATTEMPTS   ?= 3
-
-# The router's count still fell in the last of 12 passes of every attempt
-# of run E17 (8 to 5, 8 to 7, 5 to 3 markers), where a late pass took 2 s
-# to 4 min, and the stage stopped with 3 markers left after its third
-# attempt. So each attempt runs up to 24 passes.
-ECO_ROUTE_PASSES     ?= 24
+ECO_ROUTE_PASSES     ?= 12
 ECO_FREE             := $(FLOW_OUT)/5_4_eco_free.txt
 ECO_AREAS            := $(FLOW_OUT)/5_4_eco_areas.txt
 ECO_ROUTE_LIST       := $(FLOW_OUT)/5_4_eco_route_nets.txt

@@ -128,20 +128,7 @@ foreach inst [[flow_block] getInsts] {
     lappend changed $inst
   }
 }
-# A new cell legalized against a neighbour can leave that neighbour's pin
-# out of the router's reach while the wires around it are held: on route
-# R9 (runs E17 and E18) two hold cells placed against an OA222x2 kept its
-# B2 pin in an end-of-line marker through every attempt. One free site on
-# each side of every new or resized cell leaves room for pin access. This
-# is the padding that set_placement_padding -instances sets, given here by
-# the database object, since the names hold escaped brackets.
-foreach inst $changed {
-  dpl::set_padding_inst $inst 1 1
-}
 detailed_placement
-foreach inst $changed {
-  dpl::set_padding_inst $inst 0 0
-}
 foreach inst [[flow_block] getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && [[$inst getMaster] getType] eq "CORE"} {
     $inst setPlacementStatus PLACED

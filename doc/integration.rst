@@ -320,8 +320,12 @@ give the causes and the attempts.
        against the project's 60 ps (run S8). Every macro clocks within its
        window. Sign-off's own clock checks pass.
    * - Repeatability
-     - Two routes of the same flow from clean clones differed (R7 and R8),
-       so a rebuild gives a database that is close to S8's, not equal.
+     - Routes of the same flow from clean clones differ (R7, R8 and R9),
+       since synthesis writes 168 assignment buffers in an order that
+       changes from run to run. A rebuild therefore gives a database close
+       to S8's, not equal. The one rebuild from a clean checkout so far
+       (run S9) stopped in the ECO stage, with 3 router markers left on
+       the touched nets, and was not signed off.
    * - Hand-off views at chip level
      - No chip-level timing run or route has read the views. The abstract's
        obstructions cover its pins on their own layers, and it has none on

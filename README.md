@@ -36,6 +36,16 @@ the floorplan, Vt mix, scan flush, reset and gate-level BIST checks pass;
 register clock skew is 64.0 ps at SS and 60.7 ps at FF against 60 ps,
 listed in signoff/pending (runs/runs.rst, D1, E14, E15, E16, S8 and BG3).
 
+The run from a clean checkout, S9 (``make signoff RECORD=--record`` in a
+clean clone of commit c4f62c2, 04:14 to 07:23), did not reach sign-off.
+Its route R9 has no marker (detailed route 1 h 24 min at 35.4 GB on 11
+threads), but the ECO stage stopped in its first round: the scratch route
+of the touched nets left 5, 7 and 3 markers in its three attempts (E17).
+Each attempt routes every touched and freed net again, so it clears the
+places that it frees and leaves markers elsewhere. Neither more router
+passes (E18) nor padding of the new cells (E19) changed the first
+attempt's markers.
+
 ## Targets and results
 
 The table gives each target of the requirements with the figure measured so
@@ -80,7 +90,7 @@ CI script in a clean clone of commit 67f0677.
 | DRC, LVS | clean | LVS passes; DRC: 27 M2.S.6 and 84 M3.S.6 in the sampled windows, pending | S8 |
 | Antennas | clean | the kit has no antenna rules | S8 |
 | Detailed route, time and memory | within one session | 1 h 5 min 21 s, 35.2 GB on 11 threads, no marker left (R8); 1 h 23 min 56 s, 35.4 GB, no marker left (R9) | R8, R9 |
-| ECO route of the touched nets | within one session | three rounds in 1 h 7 min: 1,442, 97 and 23 nets routed, no router marker left; the router's check counts 306, 37 and 3 corner-spacing markers on them | E16 |
+| ECO route of the touched nets | within one session | three rounds in 1 h 7 min: 1,442, 97 and 23 nets routed, no router marker left; the router's check counts 306, 37 and 3 corner-spacing markers on them (E16); on R9 round 1 left 3 markers after three attempts and the stage stopped (E17) | E16, E17 |
 | CI | about 20 minutes | 15 min 47 s (P17, beside two timing-report runs); 13 min 23 s alone (P15) | P17, P15 |
 
 ## Use
@@ -133,7 +143,7 @@ the targets that it does not measure.
 Closed: full-size RTL of every unit, frozen at commit c0d9863; the twelve-run
 bench with the reference model's vectors; coverage and mutants in CI; two
 Murphi models; constraints for the func, bist and shift modes; the flow to a
-fully routed database with no router marker and its GDS (R8); the ECO
+fully routed database with no router marker and its GDS (R8; R9 routed with no marker too); the ECO
 stage that repairs setup, hold and slew on the extracted route in three
 rounds; the whole sign-off run in every mode at SS, TT and FF with setup
 and hold met (S8); LVS clean; IR drop, power, equivalence, gate-level
@@ -143,7 +153,14 @@ a doctored input; BIST with a stuck bit in each of the 14 macros (BF2);
 CI with the test and the flow side by side (P16, P17).
 
 Open, each with its figure and its cause in runs/runs.rst. signoff/pending
-lists the first two.
+lists the corner spacing and the register skew.
+
+- ``make signoff`` from a clean checkout has not passed the ECO stage
+  (S9, E17). On route R9 the scratch route of round 1 left 5, 7 and 3
+  markers in its three attempts, each at other places, where S8's route
+  ended clean in its third attempt (E16). An attempt loop that keeps the
+  clean routes of the last attempt and routes again only the nets at its
+  markers is not yet written.
 
 - Corner spacing on the ECO's routes: 327 markers in sign-off's routing
   check and 111 in its sampled DRC windows (S8). Each lies between a wire
@@ -165,7 +182,7 @@ lists the first two.
   SS and 56.4 ps at FF (W2). On R6 the late end was 11 gated families of
   the tag cache behind two of the tree builder's delay buffers (C8).
 - Release 1.0 is not made: S8 is not signed off and is not a run from a
-  clean checkout. The hand-off views build from S8's database and their
+  clean checkout, and the clean-checkout run S9 stopped in the ECO stage. The hand-off views build from S8's database and their
   checks pass (S8), and the integration notes, the BIST and scan plan and
   the pin table are brought to S8.
 - The ECO session loses the wire of one untouched net in each round

@@ -33,10 +33,10 @@ proc required_file {variable} {
   return $::env($variable)
 }
 
-# Location of an instance in um
-proc location {name} {
-  set inst [[ord::get_db_block] findInst $name]
-  set box [$inst getBBox]
+# Location of an instance in um. The database objects are taken from the
+# timing objects, since hierarchical names hold escaped brackets.
+proc location {cell} {
+  set box [[sta::sta_to_db_inst $cell] getBBox]
   return [format "%.1f, %.1f" [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
 }
 
@@ -44,7 +44,7 @@ proc location {name} {
 proc net_spread {net} {
   set xs {}
   set ys {}
-  foreach iterm [[[ord::get_db_block] findNet [get_full_name $net]] getITerms] {
+  foreach iterm [[sta::sta_to_db_net $net] getITerms] {
     set box [[$iterm getInst] getBBox]
     lappend xs [$box xMin]
     lappend ys [$box yMin]
@@ -73,7 +73,7 @@ proc clock_path {pin} {
     set cell [get_cells -of_objects $driver]
     set name [get_full_name $cell]
     lappend stages [format "  %-48s %-22s at %-13s %6.1f ps  fanout %3d  spread %-13s  load slew %5.1f ps" \
-                      $name [get_property $cell ref_name] [location $name] [clock_arrival $driver] \
+                      $name [get_property $cell ref_name] [location $cell] [clock_arrival $driver] \
                       [llength $loads] [net_spread $net] $worst_slew]
     set inputs [get_pins -of_objects $cell -filter "direction==input"]
     set pin [lindex $inputs 0]

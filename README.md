@@ -63,7 +63,7 @@ CI script in a clean clone of commit 67f0677.
 | Clock, setup at SS with OCV | 1.25 ns | met: +27.7 ps (func and bist); shift met | S8 |
 | Hold, 10 ps uncertainty | met at every corner | met: +12.0 ps SS, +7.9 ps TT, +5.0 ps FF | S8 |
 | Registers at ports near the mean clock | 62.5 ps | 40.2 ps at worst | S8 |
-| Register clock skew (project check) | 60 ps | 64.0 ps SS, 60.7 ps FF, pending (R6: 82.8 and 61.5 ps; F3: 78.4 and 71.5 ps; F2: 98.3 and 80.0 ps) | S8, `make clock-check` |
+| Register clock skew (project check) | 60 ps | 64.0 ps SS, 60.7 ps FF, pending (R9: 84.9 and 76.0 ps; R6: 82.8 and 61.5 ps; F3: 78.4 and 71.5 ps; F2: 98.3 and 80.0 ps) | S8, `make clock-check` |
 | Clock-pin slew | 60 ps | 30.9 ps at worst (clocks passes) | S8 |
 | Data slew | 0.32 ns | met at SS, TT and FF (electrical passes) | S8 |
 | Operations on TLB hits | 2 per cycle | 2.000 | S8, bench `test=workload` |
@@ -174,13 +174,16 @@ lists the corner spacing and the register skew.
   neighbours, which the router judges, ran at a third of a full route's
   pace in E1 and was not tried again.
 - Register clock skew is 64.0 ps at SS and 60.7 ps at FF on S8 against the
-  project's 60 ps, the fifth routed miss and the closest (F1 101.5 ps, F2
-  98.3 ps, F3 78.4 ps, R6 82.8 ps at SS). Sign-off's own clock checks
+  project's 60 ps, the closest of six routed misses (F1 101.5 ps, F2
+  98.3 ps, F3 78.4 ps, R6 82.8 ps, R9 84.9 ps at SS). Sign-off's own clock checks
   pass. S8's late end is four flops on one leaf of the register tree,
   behind a branch buffer whose net reaches 15 inputs over 88 x 65 um with
   up to 143 ps of slew at its far end; without them the skew is 53.8 ps at
-  SS and 56.4 ps at FF (W2). On R6 the late end was 11 gated families of
-  the tag cache behind two of the tree builder's delay buffers (C8).
+  SS and 56.4 ps at FF (W2). On R9 (84.9 ps at SS, 76.0 ps at FF) the
+  late end is a leaf behind such a net one level higher, at 202 ps of
+  slew (W5), so the clock-tree step's loading of far branch nets is the
+  cause to fix. On R6 the late end was 11 gated families of the tag cache
+  behind two of the tree builder's delay buffers (C8).
 - Release 1.0 is not made: S8 is not signed off and is not a run from a
   clean checkout, and the clean-checkout run S9 stopped in the ECO stage. The hand-off views build from S8's database and their
   checks pass (S8), and the integration notes, the BIST and scan plan and

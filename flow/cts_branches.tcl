@@ -31,8 +31,16 @@ set ::leaf_split_serial 0
 # the settings that they share from the global scope.
 # A tap takes at most four moved leaves in one round.
 set leaf_most_moves    4
+
+# A move may not stretch a tap's net beyond this half-perimeter. Each move
+# needs only one pin of the net within the reach, so moves chained one
+# after another: on route R8 a branch net reached 15 inputs over 88 x 65 um
+# and on R9 one reached 9 over 69 x 75 um, with about 200 ps of slew at
+# their far inputs and the latest registers of the block behind them (runs
+# W2 and W5).
+set tap_span_um        100.0
 foreach setting {branch_trigger_ps branch_gain_ps branch_reach_um branch_delay_cell
-                 branch_step_ps branch_most_delays branch_load_ps leaf_most_moves} {
+                 branch_step_ps branch_most_delays branch_load_ps leaf_most_moves tap_span_um} {
   set ::$setting [set $setting]
 }
 
@@ -184,6 +192,23 @@ proc iterm_point {iterm} {
   return [list [$box xCenter] [$box yCenter]]
 }
 
+# Half-perimeter of a tap's net in um with one more pin at a point
+proc span_with_um {net point} {
+  set xs [list [lindex $point 0]]
+  set ys [list [lindex $point 1]]
+  foreach iterm [$net getITerms] {
+    lassign [iterm_point $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [to_um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+# A move onto a tap may not stretch its net past the span limit
+proc stretches_tap {net point} {
+  return [expr {[span_with_um $net $point] > $::tap_span_um}]
+}
+
 # ----------------------------------------------------------------------------
 # Flops on branch nets
 # ----------------------------------------------------------------------------
@@ -303,7 +328,7 @@ proc nearest_tap {branch taps offset target reach step most} {
     set first 1
     if {$pins eq "own"} {
       set first 2
-    } elseif {$net eq $own || [nearest_pin_um $pins $point] > $reach} {
+    } elseif {$net eq $own || [nearest_pin_um $pins $point] > $reach || [stretches_tap $net $point]} {
       continue
     }
     for {set count [expr {$first - 1}]} {$count <= $most} {incr count} {
@@ -643,7 +668,7 @@ proc earlier_tap {input taps added offset target reach} {
         set nearest_arrival $arrival
       }
     }
-    if {$nearest eq ""} {
+    if {$nearest eq "" || [stretches_tap $net $point]} {
       continue
     }
     set load [expr {[dict exists $added $net] ? [dict get $added $net] : 0}]

@@ -182,7 +182,9 @@ lists the corner spacing and the register skew.
   SS and 56.4 ps at FF (W2). On R9 (84.9 ps at SS, 76.0 ps at FF) the
   late end is a leaf behind such a net one level higher, at 202 ps of
   slew (W5), so the clock-tree step's loading of far branch nets is the
-  cause to fix. On R6 the late end was 11 gated families of the tag cache
+  cause. Commit d49aae1 limits each tap's net to 100 um of half-perimeter
+  in that step; on R9's placement this brings the skew on placement
+  parasitics from 69.8 to 49.8 ps at SS (K5). It has not been routed. On R6 the late end was 11 gated families of the tag cache
   behind two of the tree builder's delay buffers (C8).
 - Release 1.0 is not made: S8 is not signed off and is not a run from a
   clean checkout, and the clean-checkout run S9 stopped in the ECO stage. The hand-off views build from S8's database and their

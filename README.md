@@ -24,7 +24,8 @@ flow from synthesis of commit d1ff65e to a detailed route with no marker,
 ``make signoff RECORD=--record`` in the same clone at commit 449ed06. It
 rebuilt the ECO stage (1 h 7 min), whose database had the content of S7's,
 so the final stage stood, and then ran the hand-off views, sign-off
-(27 min) and the project's checks. S8 is not a run from a clean checkout. Its verdict is SIGNOFF OPEN with 26 checks passed and two open
+(27 min) and the project's checks. S8 is not a run from a clean
+checkout. Its verdict is SIGNOFF OPEN with 26 checks passed and two open
 under signoff/pending: routing (327 corner-spacing markers) and drc (27
 M2.S.6 and 84 M3.S.6 corner spacings in the sampled windows). Every marker
 lies between a wire that the ECO routed and a wire that its scratch route
@@ -161,7 +162,6 @@ lists the corner spacing and the register skew.
   ended clean in its third attempt (E16). An attempt loop that keeps the
   clean routes of the last attempt and routes again only the nets at its
   markers is not yet written.
-
 - Corner spacing on the ECO's routes: 327 markers in sign-off's routing
   check and 111 in its sampled DRC windows (S8). Each lies between a wire
   that the ECO routed and a wire that its scratch route held as special
@@ -175,8 +175,8 @@ lists the corner spacing and the register skew.
   pace in E1 and was not tried again.
 - Register clock skew is 64.0 ps at SS and 60.7 ps at FF on S8 against the
   project's 60 ps, the closest of six routed misses (F1 101.5 ps, F2
-  98.3 ps, F3 78.4 ps, R6 82.8 ps, R9 84.9 ps at SS). Sign-off's own clock checks
-  pass. S8's late end is four flops on one leaf of the register tree,
+  98.3 ps, F3 78.4 ps, R6 82.8 ps, R9 84.9 ps at SS). Sign-off's own
+  clock checks pass. S8's late end is four flops on one leaf of the register tree,
   behind a branch buffer whose net reaches 15 inputs over 88 x 65 um with
   up to 143 ps of slew at its far end; without them the skew is 53.8 ps at
   SS and 56.4 ps at FF (W2). On R9 (84.9 ps at SS, 76.0 ps at FF) the
@@ -184,11 +184,13 @@ lists the corner spacing and the register skew.
   slew (W5), so the clock-tree step's loading of far branch nets is the
   cause. Commit d49aae1 limits each tap's net to 100 um of half-perimeter
   in that step; on R9's placement this brings the skew on placement
-  parasitics from 69.8 to 49.8 ps at SS (K5). It has not been routed. On R6 the late end was 11 gated families of the tag cache
-  behind two of the tree builder's delay buffers (C8).
+  parasitics from 69.8 to 49.8 ps at SS (K5). It has not been routed.
+  On R6 the late end was 11 gated families of the tag cache behind two of
+  the tree builder's delay buffers (C8).
 - Release 1.0 is not made: S8 is not signed off and is not a run from a
-  clean checkout, and the clean-checkout run S9 stopped in the ECO stage. The hand-off views build from S8's database and their
-  checks pass (S8), and the integration notes, the BIST and scan plan and
+  clean checkout, and the clean-checkout run S9 stopped in the ECO
+  stage. The hand-off views build from S8's database and their checks
+  pass (S8), and the integration notes, the BIST and scan plan and
   the pin table are brought to S8.
 - The ECO session loses the wire of one untouched net in each round
   (``u_pipe0.accept_cap_fault[0]`` in round 1, ``l1t_wb_valid`` in rounds

@@ -56,8 +56,9 @@ database taken to the final stage without the ECO. R8 is the flow of
 commit d1ff65e from a clean clone to the route, E16 the ECO stage of
 commit 449ed06 on it, and S8 the sign-off run and project checks on that
 database (runs/s8_signoff.txt, runs/s8_figures.txt, runs/signoff.csv).
-S3 is an earlier sign-off run (runs/s3_figures.txt). CI run P17 is the
-CI script in a clean clone of commit 67f0677.
+S3 is an earlier sign-off run (runs/s3_figures.txt). CI run P20 is the
+CI script in a clean clone of commit 2a26779. R9 is the route of run S9
+from a clean clone of commit c4f62c2.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -92,7 +93,7 @@ CI script in a clean clone of commit 67f0677.
 | Antennas | clean | the kit has no antenna rules | S8 |
 | Detailed route, time and memory | within one session | 1 h 5 min 21 s, 35.2 GB on 11 threads, no marker left (R8); 1 h 23 min 56 s, 35.4 GB, no marker left (R9) | R8, R9 |
 | ECO route of the touched nets | within one session | three rounds in 1 h 7 min: 1,442, 97 and 23 nets routed, no router marker left; the router's check counts 306, 37 and 3 corner-spacing markers on them (E16); on R9 round 1 left 3 markers after three attempts and the stage stopped (E17) | E16, E17 |
-| CI | about 20 minutes | 15 min 47 s (P17, beside two timing-report runs); 13 min 23 s alone (P15) | P17, P15 |
+| CI | about 20 minutes | 12 min 5 s alone (P20); 13 min 50 s on eight cores (P19) | P20, P19 |
 
 ## Use
 
@@ -151,7 +152,7 @@ and hold met (S8); LVS clean; IR drop, power, equivalence, gate-level
 simulation and crossings pass; the project's checks of utilization,
 floorplan, Vt mix, scan chains, scan flush and reset, each seen to fail on
 a doctored input; BIST with a stuck bit in each of the 14 macros (BF2);
-CI with the test and the flow side by side (P16, P17).
+CI with the test and the flow side by side (P19, P20).
 
 Open, each with its figure and its cause in runs/runs.rst. signoff/pending
 lists the corner spacing and the register skew.

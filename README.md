@@ -185,7 +185,8 @@ lists the corner spacing and the register skew.
   slew (W5), so the clock-tree step's loading of far branch nets is the
   cause. Commit d49aae1 limits each tap's net to 100 um of half-perimeter
   in that step; on R9's placement this brings the skew on placement
-  parasitics from 69.8 to 49.8 ps at SS (K5). It has not been routed.
+  parasitics from 69.8 to 49.8 ps at SS, and on global-route parasitics
+  from 81.8 to 59.8 ps (K5). It has not been routed.
   On R6 the late end was 11 gated families of the tag cache behind two of
   the tree builder's delay buffers (C8).
 - Release 1.0 is not made: S8 is not signed off and is not a run from a

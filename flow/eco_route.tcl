@@ -7,11 +7,11 @@
 # is special wiring that the routers take as fixed metal. A global route of
 # the touched nets gives the guides, with the flow's layers and capacity
 # adjustments, which a design read from DEF does not hold. Writes the
-# routed scratch design as 5_4_eco_routed.def for eco_merge.py, but only
-# when no marker is left. Otherwise it writes the nets that the markers name
-# to 5_4_eco_marker_nets.txt and their boxes to 5_4_eco_marker_boxes.txt,
-# and the make recipe frees those nets and the held nets around the boxes
-# and routes again. The routers need no timing, so no Liberty or constraints
+# routed scratch design as 5_4_eco_routed.def for eco_merge.py, the nets
+# that the markers name to 5_4_eco_marker_nets.txt and their boxes to
+# 5_4_eco_marker_boxes.txt (both empty when no marker is left). The make
+# recipe merges the wires and, where markers are left, routes again the nets
+# around them. The routers need no timing, so no Liberty or constraints
 # are read.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -51,19 +51,18 @@ detailed_route -output_drc $report {*}[route_arguments]
 set markers [count_markers $report]
 puts "eco_route: $markers router markers left"
 
-if {$markers > 0} {
-  set names [marker_nets $report]
-  set boxes [marker_boxes $report]
-  if {[llength $boxes] != $markers} {
-    error "eco_route: $markers markers but [llength $boxes] boxes in $report"
-  }
-  write_lines $::env(RESULTS_DIR)/5_4_eco_marker_nets.txt $names
-  write_lines $::env(RESULTS_DIR)/5_4_eco_marker_boxes.txt $boxes
-  puts "eco_route: the markers name [llength $names] nets; no routed design written"
-  exit 0
+if {![design_is_routed]} {
+  error "eco_route: the nets to route are not all routed"
 }
 
-if {![design_is_routed]} {
-  error "eco_route: the touched nets are not all routed"
+# An attempt's wires are kept even with markers: the next attempt holds
+# them and routes again only the nets at its markers.
+set names [marker_nets $report]
+set boxes [marker_boxes $report]
+if {[llength $boxes] != $markers} {
+  error "eco_route: $markers markers but [llength $boxes] boxes in $report"
 }
+write_lines $::env(RESULTS_DIR)/5_4_eco_marker_nets.txt $names
+write_lines $::env(RESULTS_DIR)/5_4_eco_marker_boxes.txt $boxes
+puts "eco_route: the markers name [llength $names] nets"
 write_def $::env(RESULTS_DIR)/5_4_eco_routed.def

@@ -4,12 +4,12 @@
 
 # Run with 'openroad -python'. Reads the repaired database, in which the
 # nets that the repair touched have lost their wires, or the merged design
-# of an earlier attempt with the nets that its markers named. The nets to
-# route lose any wire they hold, and every other routed net becomes a
-# special net that holds its routed shapes. The detailed router then takes
-# those shapes as fixed metal and routes only the nets to route. With the held nets left as routed nets, its first pass visited every
-# net of the block and went at a third of a full route's pace (run E1).
-# Only the touched nets' wires leave the scratch copy.
+# of an earlier attempt. The nets to route lose any wire they hold, and
+# every other routed net becomes a special net that holds its routed shapes.
+# The detailed router then takes those shapes as fixed metal and routes only
+# the nets to route. With the held nets left as routed nets, its first pass
+# visited every net of the block and went at a third of a full route's pace
+# (run E1). Only the routed nets' wires leave the scratch copy.
 #
 # Environment:
 #   DMMU_ECO_IN    the repaired database, or an earlier attempt's merged
@@ -17,14 +17,14 @@
 #   DMMU_ECO_NETS  the nets to route, one name a line: the touched nets,
 #                  or the nets that an earlier attempt's markers named
 #   DMMU_ECO_CELLS the new, resized and moved cells, one name a line
+#                  (empty after the first attempt)
 #   DMMU_ECO_OUT   the scratch design to write (.def)
-#   DMMU_ECO_FREE  optional: routed nets to free as well, one name a line
-#                  (the nets that an earlier attempt's markers named)
-#   DMMU_ECO_AREAS optional: earlier markers' boxes, 'layer x1 y1 x2 y2'
-#                  in um a line; every held net with metal within
-#                  AREA_MARGIN of one is freed
+#   DMMU_ECO_AREAS optional: an earlier attempt's marker boxes,
+#                  'layer x1 y1 x2 y2' in um a line; every held net with
+#                  metal within DMMU_ECO_AREA_MARGIN um of one, on its
+#                  layer or the two on each side, is freed
 #   DMMU_ECO_ROUTE the nets to route and merge back, written here: the
-#                  touched nets and the freed neighbours
+#                  nets to route and the freed neighbours
 #
 # A routed net whose metal on M1, V1 or M2 lies over a new, resized or moved
 # cell is freed too and routed again with the touched nets: held as fixed
@@ -32,12 +32,13 @@
 # move it (2 M2 shorts left in the first ECO round of route R6).
 #
 # A marker that the router cannot clear names a held net as often as a
-# touched one, and a held net's metal cannot move. The make recipe then
-# frees the nets that the markers name (DMMU_ECO_FREE) and every held net
-# with metal near a marker (DMMU_ECO_AREAS), and routes again. The area
-# matters where a marker names a supply net and a net that is already
-# routed: in the first ECO round on route R6 a freed clock net stayed short
-# to a VDD via stack on M3, with held wires on its other sides (run E11).
+# touched one, and a held net's metal cannot move. The make recipe merges an
+# attempt's wires, markers and all, and the next attempt routes again the
+# nets that the markers name (DMMU_ECO_NETS) and every held net with metal
+# near a marker (DMMU_ECO_AREAS). The area matters where a marker names a
+# supply net and a net that is already routed: in the first ECO round on
+# route R6 a freed clock net stayed short to a VDD via stack on M3, with
+# held wires on its other sides (run E11).
 #
 # The scratch design leaves as DEF: the router stopped with a segmentation
 # fault in updateDbAccessPoints, as it wrote its result back, when it read
@@ -54,19 +55,6 @@ def read_touched(path):
     """Names of the nets that the router must route."""
     with open(path) as handle:
         return {line.strip() for line in handle if line.strip()}
-
-
-def read_free(block):
-    """Nets that an earlier attempt's markers named; each must be in the block."""
-    path = os.environ.get("DMMU_ECO_FREE", "")
-    if not path:
-        return set()
-    names = read_touched(path)
-    missing = [name for name in names if block.findNet(name) is None]
-    if missing:
-        print(f"eco_scratch: error: {len(missing)} nets to free are not in the block, first {missing[0]}")
-        sys.exit(1)
-    return names
 
 
 def patch_shapes(wire):
@@ -156,10 +144,35 @@ class CellBoxes:
         return False
 
 
-class MarkerAreas(CellBoxes):
-    """Earlier markers' boxes, grown by AREA_MARGIN, binned for lookup."""
+def layer_order(block):
+    """Each technology layer's place from the bottom (M1, V1, M2, ...)."""
+    return {layer.getName(): index for index, layer in enumerate(block.getTech().getLayers())}
 
-    AREA_MARGIN = 2.0
+
+def shape_layers(layer, via, order):
+    """The places of the layers that a shape occupies: a wire's own layer,
+    or a via's bottom, cut and top layers."""
+    if via is None:
+        return {order[layer.getName()]}
+    bottom = order[via[0].getBottomLayer().getName()]
+    top = order[via[0].getTopLayer().getName()]
+    return set(range(bottom, top + 1))
+
+
+class MarkerAreas(CellBoxes):
+    """Earlier markers' boxes, grown by a margin, binned for lookup, each
+    with the layers that can take part in it: its own layer and the two
+    layers on each side (a via layer and a metal layer).
+
+    A held net is freed only for metal on those layers. In the second
+    attempt of trial E20 on route R9 a box test on every layer freed 234
+    nets around 5 M2 markers, the clock's root net among them for its M5
+    and M6 wires overhead, and left 8 markers, 5 of them on that net. The
+    make recipe sets the margin (DMMU_ECO_AREA_MARGIN, in um) and widens it
+    from one attempt to the next: in dense logic a margin of 0.5 um frees
+    39 nets around those 5 markers, and 2 um frees 193."""
+
+    LAYER_REACH = 2
 
     def __init__(self, block):
         self.bins = {}
@@ -167,29 +180,42 @@ class MarkerAreas(CellBoxes):
         path = os.environ.get("DMMU_ECO_AREAS", "")
         if not path:
             return
+        order = layer_order(block)
         scale = block.getDbUnitsPerMicron()
-        margin = int(self.AREA_MARGIN * scale)
+        margin = int(float(os.environ["DMMU_ECO_AREA_MARGIN"]) * scale)
         with open(path) as handle:
             for line in handle:
                 fields = line.split()
                 if not fields:
                     continue
-                if len(fields) != 5:
+                if len(fields) != 5 or fields[0] not in order:
                     print(f"eco_scratch: error: marker box not understood: {line.strip()}")
                     sys.exit(1)
+                place = order[fields[0]]
+                layers = set(range(place - self.LAYER_REACH, place + self.LAYER_REACH + 1))
                 x1, y1, x2, y2 = (int(round(float(value) * scale)) for value in fields[1:])
-                rect = (x1 - margin, y1 - margin, x2 + margin, y2 + margin)
-                for key in self.keys(*rect):
+                rect = (x1 - margin, y1 - margin, x2 + margin, y2 + margin, layers)
+                for key in self.keys(*rect[:4]):
                     self.bins.setdefault(key, []).append(rect)
                 self.count += 1
+        self.order = order
+
+    def overlaps_on(self, x1, y1, x2, y2, layers):
+        for key in self.keys(x1, y1, x2, y2):
+            for cx1, cy1, cx2, cy2, marker_layers in self.bins.get(key, ()):
+                if x1 < cx2 and cx1 < x2 and y1 < cy2 and cy1 < y2 and layers & marker_layers:
+                    return True
+        return False
 
 
 def near_marker(shapes, areas):
-    """Whether a wire has metal or a via within the margin of a marker."""
+    """Whether a wire has metal or a via within the margin of a marker, on
+    a layer that can take part in it."""
     if not areas.count:
         return False
-    for box, _layer, _via in shapes:
-        if areas.overlaps(box.xMin(), box.yMin(), box.xMax(), box.yMax()):
+    for box, layer, via in shapes:
+        layers = shape_layers(layer, via, areas.order)
+        if areas.overlaps_on(box.xMin(), box.yMin(), box.xMax(), box.yMax(), layers):
             return True
     return False
 
@@ -241,12 +267,8 @@ def main():
     touched.difference_update(special)
     if special:
         print(f"eco_scratch: {len(special)} special nets among the nets to route are left as they are: {' '.join(special)}")
-    if not touched:
-        print("eco_scratch: error: no net to route")
-        sys.exit(1)
 
     cells = CellBoxes(block, read_touched(os.environ["DMMU_ECO_CELLS"]))
-    named = read_free(block)
     areas = MarkerAreas(block)
     held = 0
     shapes = 0
@@ -267,7 +289,7 @@ def main():
                 unrouted.append(name)
             continue
         net_shapes = wire_shapes(net.getWire())
-        if name in named or near_marker(net_shapes, areas) or over_changed_cell(net_shapes, cells):
+        if near_marker(net_shapes, areas) or over_changed_cell(net_shapes, cells):
             odb.dbWire_destroy(net.getWire())
             freed.append(name)
             continue
@@ -276,10 +298,12 @@ def main():
     if unrouted:
         print(f"eco_scratch: error: {len(unrouted)} untouched nets have no wire, first {unrouted[0]}")
         sys.exit(1)
+    if not touched and not freed:
+        print("eco_scratch: error: no net to route")
+        sys.exit(1)
 
     print(f"eco_scratch: {len(touched)} touched nets and {len(freed)} freed nets "
-          f"(metal over the {cells.count} changed cells, named by markers ({len(named)}), "
-          f"or near {areas.count} markers) to route; "
+          f"(metal over the {cells.count} changed cells or near {areas.count} markers) to route; "
           f"{held} nets held as special wiring with {shapes} shapes")
     with open(os.environ["DMMU_ECO_ROUTE"], "w") as handle:
         for name in sorted(touched) + sorted(freed):

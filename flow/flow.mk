@@ -92,7 +92,7 @@ FLOW_ECO_STEPS := $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/ec
 # The ECO's own settings enter its key, so that a change of them reruns it
 $(FLOW_KEYS)/eco.settings: FORCE
 	@mkdir -p $(FLOW_KEYS)
-	@echo "ECO_ROUNDS=$(ECO_ROUNDS) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES)" > $@.new
+	@echo "ECO_ROUNDS=$(ECO_ROUNDS) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) ECO_AREA_MARGIN=$(ECO_AREA_MARGIN)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FLOW_KEYS)/eco.key: $(FLOW_KEYS)/route.done $(FLOW_KEYS)/eco.settings FORCE
@@ -162,10 +162,20 @@ $(FLOW_KEYS)/eco.done: $(FLOW_KEYS)/eco.key
 	touch $@
 
 # One round's route of the touched nets and its merge into 5_route.odb.
-# An attempt that leaves markers frees the held nets that they name, and
-# the held nets around them, and routes again, up to ECO_ROUTE_ATTEMPTS. An
-# attempt that would free no further net stops the stage, since the router
-# would give the same result. The merge takes a clean route only.
+# Each attempt's wires are merged into the attempt's base, markers and all,
+# and the merged design is the next attempt's base. An attempt that leaves
+# markers is followed by one that routes again only the nets that they name
+# and the nets with metal near them, and holds every other wire, so the
+# clean routes of earlier attempts stay. "Near" is within a margin that
+# starts at ECO_AREA_MARGIN um in the second attempt and doubles in each
+# later one, so a marker that stays frees more of its neighbours. Until
+# run E19 every attempt routed all touched nets again, cleared the places
+# of the earlier markers and left new ones elsewhere (5, 7 and 3 markers
+# on route R9, run S9). An attempt that would route the same nets as the
+# one before ends the attempts, since the router would give the same
+# result. Markers left after the last attempt stay in the merged design,
+# with their count in the stage's report, so that sign-off's routing and
+# DRC checks judge them and the other checks still run.
 #
 # The merged design is then checked for corner spacing (eco_check.tcl),
 # which the router does not judge between its wires and the held metal.
@@ -173,11 +183,15 @@ $(FLOW_KEYS)/eco.done: $(FLOW_KEYS)/eco.key
 # report and does not stop the stage. Routing the nets that they name
 # again did not converge (run E15), so these markers stand as an open item.
 ECO_ROUND            ?= 1
-ECO_ROUTE_ATTEMPTS   ?= 3
+ECO_ROUTE_ATTEMPTS   ?= 5
 ECO_ROUTE_PASSES     ?= 12
-ECO_FREE             := $(FLOW_OUT)/5_4_eco_free.txt
+ECO_AREA_MARGIN      ?= 0.5
+ECO_BASE             := $(FLOW_OUT)/5_4_eco_base.odb
+ECO_ATTEMPT_NETS     := $(FLOW_OUT)/5_4_eco_attempt_nets.txt
+ECO_ATTEMPT_CELLS    := $(FLOW_OUT)/5_4_eco_attempt_cells.txt
 ECO_AREAS            := $(FLOW_OUT)/5_4_eco_areas.txt
 ECO_ROUTE_LIST       := $(FLOW_OUT)/5_4_eco_route_nets.txt
+ECO_ROUTED_LIST      := $(FLOW_OUT)/5_4_eco_routed_nets.txt
 ECO_MARKER_NETS      := $(FLOW_OUT)/5_4_eco_marker_nets.txt
 ECO_MARKER_BOXES     := $(FLOW_OUT)/5_4_eco_marker_boxes.txt
 ECO_CHECK_NETS       := $(FLOW_OUT)/5_4_eco_check_nets.txt
@@ -187,30 +201,42 @@ ECO_CHECK_LOG        := $(ECO_LOGS)/5_5_eco_check_$(ECO_ROUND).log
 
 .PHONY: eco-route
 eco-route:
-	rm -f $(ECO_FREE) $(ECO_AREAS) $(ECO_ROUTE_LIST) $(ECO_ROUTE_LIST).previous
-	touch $(ECO_FREE) $(ECO_AREAS)
+	rm -f $(ECO_AREAS) $(ECO_ROUTE_LIST) $(ECO_ROUTE_LIST).previous $(ECO_ROUTED_LIST) $(ECO_MARKER_NETS) $(ECO_MARKER_BOXES)
+	cp $(FLOW_OUT)/5_4_eco_repaired.odb $(ECO_BASE)
+	cp $(ECO_NETS) $(ECO_ATTEMPT_NETS)
+	cp $(FLOW_OUT)/5_4_eco_cells.txt $(ECO_ATTEMPT_CELLS)
+	touch $(ECO_AREAS) $(ECO_ROUTED_LIST)
 	for attempt in $$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
-	  rm -f $(ECO_MARKER_NETS) $(ECO_MARKER_BOXES); \
-	  DMMU_ECO_IN=$(FLOW_OUT)/5_4_eco_repaired.odb DMMU_ECO_NETS=$(ECO_NETS) \
-	    DMMU_ECO_CELLS=$(FLOW_OUT)/5_4_eco_cells.txt DMMU_ECO_FREE=$(ECO_FREE) DMMU_ECO_AREAS=$(ECO_AREAS) \
+	  margin=$$(awk -v attempt=$$attempt 'BEGIN { print $(ECO_AREA_MARGIN) * 2 ^ (attempt - 2) }'); \
+	  DMMU_ECO_IN=$(ECO_BASE) DMMU_ECO_NETS=$(ECO_ATTEMPT_NETS) \
+	    DMMU_ECO_CELLS=$(ECO_ATTEMPT_CELLS) DMMU_ECO_AREAS=$(ECO_AREAS) DMMU_ECO_AREA_MARGIN=$$margin \
 	    DMMU_ECO_ROUTE=$(ECO_ROUTE_LIST) DMMU_ECO_OUT=$(FLOW_OUT)/5_4_eco_scratch.def \
 	    openroad -python -no_init -no_splash $(FLOW_DIR)/eco_scratch.py || exit 1; \
 	  if [ -e $(ECO_ROUTE_LIST).previous ] && cmp -s $(ECO_ROUTE_LIST) $(ECO_ROUTE_LIST).previous; then \
-	    echo "eco-route: the markers of attempt $$(( attempt - 1 )) free no further net"; exit 1; \
+	    echo "eco-route: attempt $$attempt would route the nets of attempt $$(( attempt - 1 )) again"; break; \
 	  fi; \
 	  cp $(ECO_ROUTE_LIST) $(ECO_ROUTE_LIST).previous; \
+	  rm -f $(ECO_MARKER_NETS) $(ECO_MARKER_BOXES); \
 	  $(ORFS) DMMU_ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) RUN_SCRIPT=$(FLOW_DIR)/eco_route.tcl \
 	    RUN_LOG_NAME_STEM=5_5_eco_route_$(ECO_ROUND)_$$attempt run || exit 1; \
-	  if [ -s $(FLOW_OUT)/5_4_eco_routed.def ]; then break; fi; \
-	  test -s $(ECO_MARKER_BOXES) || { echo "eco-route: markers left without a box"; exit 1; }; \
-	  sort -u $(ECO_FREE) $(ECO_MARKER_NETS) -o $(ECO_FREE); \
-	  cat $(ECO_MARKER_BOXES) >> $(ECO_AREAS); \
-	  echo "eco-route: round $(ECO_ROUND) attempt $$attempt left $$(wc -l < $(ECO_MARKER_BOXES)) markers"; \
+	  test -e $(ECO_MARKER_BOXES) || { echo "eco-route: attempt $$attempt wrote no marker list"; exit 1; }; \
+	  openroad -python -no_init -no_splash -exit $(FLOW_DIR)/eco_merge.py $(ECO_BASE) \
+	    $(FLOW_OUT)/5_4_eco_routed.def $(ECO_ROUTE_LIST) $(ECO_BASE).new || exit 1; \
+	  mv $(ECO_BASE).new $(ECO_BASE); \
+	  sort -u $(ECO_ROUTED_LIST) $(ECO_ROUTE_LIST) -o $(ECO_ROUTED_LIST); \
+	  echo "eco-route: round $(ECO_ROUND) attempt $$attempt routed $$(wc -l < $(ECO_ROUTE_LIST)) nets and left $$(wc -l < $(ECO_MARKER_BOXES)) markers" \
+	    | tee -a $(FLOW_REPORT)/eco.txt; \
+	  if [ ! -s $(ECO_MARKER_BOXES) ]; then break; fi; \
+	  cp $(ECO_MARKER_NETS) $(ECO_ATTEMPT_NETS); \
+	  : > $(ECO_ATTEMPT_CELLS); \
+	  cp $(ECO_MARKER_BOXES) $(ECO_AREAS); \
 	done
-	test -s $(FLOW_OUT)/5_4_eco_routed.def || { echo "eco-route: markers left after $(ECO_ROUTE_ATTEMPTS) attempts"; exit 1; }
-	openroad -python -no_init -no_splash -exit $(FLOW_DIR)/eco_merge.py $(FLOW_OUT)/5_4_eco_repaired.odb \
-	  $(FLOW_OUT)/5_4_eco_routed.def $(ECO_ROUTE_LIST) $(FLOW_OUT)/5_4_eco_merged.odb
-	DMMU_ECO_CHECK_DB=$(FLOW_OUT)/5_4_eco_merged.odb DMMU_ECO_ROUTE=$(ECO_ROUTE_LIST) \
+	if [ -s $(ECO_MARKER_BOXES) ]; then \
+	  echo "eco-route: round $(ECO_ROUND) keeps $$(wc -l < $(ECO_MARKER_BOXES)) router markers after $(ECO_ROUTE_ATTEMPTS) attempts" \
+	    | tee -a $(FLOW_REPORT)/eco.txt; \
+	fi
+	mv $(ECO_BASE) $(FLOW_OUT)/5_4_eco_merged.odb
+	DMMU_ECO_CHECK_DB=$(FLOW_OUT)/5_4_eco_merged.odb DMMU_ECO_ROUTE=$(ECO_ROUTED_LIST) \
 	  DMMU_ECO_CHECK_REPORT=$(FLOW_REPORT)/5_eco_check_$(ECO_ROUND).rpt \
 	  DMMU_ECO_CHECK_NETS=$(ECO_CHECK_NETS) DMMU_ECO_CHECK_BOXES=$(ECO_CHECK_BOXES) \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/eco_check.tcl > $(ECO_CHECK_LOG) 2>&1 || { tail -5 $(ECO_CHECK_LOG); exit 1; }

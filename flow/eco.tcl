@@ -91,24 +91,31 @@ set nets_before [net_pins]
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# Only what misses is repaired, so a round on a clean route changes nothing.
-# Slew first, since its buffers change the loads that setup and hold see.
-# The repairs keep margins for the new wires, whose routes are not known
-# when the cells go in: on run E5, a repair to the limits left hold at
-# -2.3 ps and two pins 6 to 8 ps over the slew limit once the new nets were
-# routed. The hold cells are freed for the hold repair alone.
+# Only what misses, or meets by less than the margin, is repaired, so a
+# round on a route with that margin changes nothing. Slew first, since its
+# buffers change the loads that setup and hold see. The repairs keep
+# margins for the new wires, whose routes are not known when the cells go
+# in: on run E5, a repair to the limits left hold at -2.3 ps and two pins
+# 6 to 8 ps over the slew limit once the new nets were routed. The setup
+# margin also covers the gap between this stage's extraction and
+# sign-off's: on run S10 the reset port's path to u_ret1.cld_ready met by
+# 4.7 ps here and missed by 0.7 ps in sign-off, whose clock arrival at the
+# port budget's reference register was 5.4 ps later. The hold cells are
+# freed for the hold repair alone.
+set setup_margin 10
+set hold_margin 5
 set design_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 if {$design_misses > 0} {
   repair_design -slew_margin 10 -cap_margin 10
 }
-if {$setup_slack < 0} {
-  repair_timing -setup -setup_margin 5 -skip_pin_swap
+if {$setup_slack < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 }
-if {$hold_slack < 0} {
+if {$hold_slack < $hold_margin} {
   unset_dont_use [get_lib_cells {HB*_ASAP7_75t_R HB*_ASAP7_75t_L}]
-  repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 }
 
 # ----------------------------------------------------------------------------

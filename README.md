@@ -12,40 +12,32 @@ four tags with each line fill. A sweep engine clears revoked tags. The L2's
 macro has a BIST collar, and the flops are scanned. The block is flat in ASAP7
 at 800 MHz.
 
-![Routed layout, run S8](runs/layout_s8.png)
+![Routed layout, run S11](runs/layout_s11.png)
 
-The picture shows the GDS of run S8, M4 to M7 only: M4 blue, M5 red, M6
+The picture shows the GDS of run S11, M4 to M7 only: M4 blue, M5 red, M6
 green, M7 orange. The fill bus runs north-south through the corridor at 58%
 of the width. The RTL is frozen at commit c0d9863.
 
-The design is not signed off. The latest whole run is S8: route R8 (the
-flow from synthesis of commit d1ff65e to a detailed route with no marker,
-1 h 39 min, detailed route 1 h 5 min at 35.2 GB on 11 threads), then
-``make signoff RECORD=--record`` in the same clone at commit 449ed06. It
-rebuilt the ECO stage (1 h 7 min), whose database had the content of S7's,
-so the final stage stood, and then ran the hand-off views, sign-off
-(27 min) and the project's checks. S8 is not a run from a clean
-checkout. Its verdict is SIGNOFF OPEN with 26 checks passed and two open
-under signoff/pending: routing (327 corner-spacing markers) and drc (27
-M2.S.6 and 84 M3.S.6 corner spacings in the sampled windows). Every marker
-lies between a wire that the ECO routed and a wire that its scratch route
-held as fixed metal, where the detailed router does not judge the rule
-(run D1). Slack passes in every mode and corner (setup +27.7 ps at SS,
-hold +5.0 ps at FF), and so do electrical, clocks, lvs, IR drop (1.51%),
-power, equivalence and gate-level simulation. Of the project's checks,
-the floorplan, Vt mix, scan flush, reset and gate-level BIST checks pass;
-register clock skew is 64.0 ps at SS and 60.7 ps at FF against 60 ps,
-listed in signoff/pending (runs/runs.rst, D1, E14, E15, E16, S8 and BG3).
+The design is not signed off. The best run is S11: ``make signoff
+RECORD=--record JOBS=14`` at commit 03c3b94 in the clone of run S10, whose
+stages from synthesis to the detailed route stood by their keys, so only
+the ECO stage and the later steps ran again (1 h 29 min). Its verdict is
+SIGNOFF OPEN with 26 checks passed and two open under signoff/pending:
+routing (197 corner-spacing markers) and drc (21 M2.S.6 and 53 M3.S.6 in
+the sampled windows). Every marker lies between a wire that the ECO routed
+and a wire that its scratch route held as fixed metal (run D1). Slack
+passes in every mode and corner (setup +14.8 ps at SS, hold +2.2 ps at
+FF), and so do electrical, clocks, LVS, IR drop (1.51%), power,
+equivalence and gate-level simulation. Of the project's checks only the
+register clock skew misses, 60.6 ps at SS and 60.1 ps at FF against
+60 ps, listed in signoff/pending.
 
-The run from a clean checkout, S9 (``make signoff RECORD=--record`` in a
-clean clone of commit c4f62c2, 04:14 to 07:23), did not reach sign-off.
-Its route R9 has no marker (detailed route 1 h 24 min at 35.4 GB on 11
-threads), but the ECO stage stopped in its first round: the scratch route
-of the touched nets left 5, 7 and 3 markers in its three attempts (E17).
-Each attempt routes every touched and freed net again, so it clears the
-places that it frees and leaves markers elsewhere. Neither more router
-passes (E18) nor padding of the new cells (E19) changed the first
-attempt's markers.
+The last run from a clean checkout is S10 (commit 2169084, 3 h 10 min from
+an empty build folder, detailed route 1 h 8 min at 34.8 GB). It gave
+SIGNOFF FAIL on one setup path of the reset port (-0.7 ps), which its ECO
+stage had read as +4.7 ps. Commit 03c3b94 repairs below a 10 ps setup
+margin, and S11 is that change on S10's route. A single make signoff from
+a clean checkout of 03c3b94 has not run.
 
 ## Targets and results
 
@@ -58,42 +50,46 @@ commit 449ed06 on it, and S8 the sign-off run and project checks on that
 database (runs/s8_signoff.txt, runs/s8_figures.txt, runs/signoff.csv).
 S3 is an earlier sign-off run (runs/s3_figures.txt). CI run P20 is the
 CI script in a clean clone of commit 2a26779. R9 is the route of run S9
-from a clean clone of commit c4f62c2.
+from a clean clone of commit c4f62c2. S10 is the flow of commit 2169084
+from a clean clone through sign-off, and S11 the ECO stage of commit
+03c3b94 on S10's route R10 with sign-off and the project's checks
+(runs/s11_signoff.txt, runs/s11_figures.txt, runs/signoff.csv). Rows that
+name S8 were not measured again where S11's figure is the same check's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, setup at SS with OCV | 1.25 ns | met: +27.7 ps (func and bist); shift met | S8 |
-| Hold, 10 ps uncertainty | met at every corner | met: +12.0 ps SS, +7.9 ps TT, +5.0 ps FF | S8 |
-| Registers at ports near the mean clock | 62.5 ps | 40.2 ps at worst | S8 |
-| Register clock skew (project check) | 60 ps | 64.0 ps SS, 60.7 ps FF, pending (R9: 84.9 and 76.0 ps; R6: 82.8 and 61.5 ps; F3: 78.4 and 71.5 ps; F2: 98.3 and 80.0 ps) | S8, `make clock-check` |
-| Clock-pin slew | 60 ps | 30.9 ps at worst (clocks passes) | S8 |
-| Data slew | 0.32 ns | met at SS, TT and FF (electrical passes) | S8 |
+| Clock, setup at SS with OCV | 1.25 ns | met: +14.8 ps (func and bist); shift met | S11 |
+| Hold, 10 ps uncertainty | met at every corner | met: +3.3 ps SS, +6.9 ps TT, +2.2 ps FF | S11 |
+| Registers at ports near the mean clock | 62.5 ps | 34.9 ps at worst | S11 |
+| Register clock skew (project check) | 60 ps | 60.6 ps SS, 60.1 ps FF, pending (S10: 60.8 and 60.5 ps; S8: 64.0 and 60.7 ps; R9: 84.9 and 76.0 ps; R6: 82.8 and 61.5 ps) | S11, `make clock-check` |
+| Clock-pin slew | 60 ps | 33.1 ps at worst (clocks passes) | S11 |
+| Data slew | 0.32 ns | met at SS, TT and FF (electrical passes) | S11 |
 | Operations on TLB hits | 2 per cycle | 2.000 | S8, bench `test=workload` |
 | Operation to address and fault | at most 5 cycles | 4 | S8 |
 | Capability-load data to result | at most 5 cycles | 4 | S8 |
 | BIST, start to done | at most 50,000 cycles | 7,559 | S8, bench `test=bist_reg` |
-| BIST reaches every macro | 14 macros (TC_WAYS 2) | a stuck bit in each macro sets only its fail bit; both starts pass on the netlist of S8 | BF2, BG3 |
+| BIST reaches every macro | 14 macros (TC_WAYS 2) | a stuck bit in each macro sets only its fail bit; both starts pass on the netlist of S11 (7,469 cycles) | BF2, BG4 |
 | Starting utilization | 53% | 53.5% at placement (buffers out, as the plan counts) | P9 |
 | Outline | 3:2, east-west | core 273.35 x 181.98 um (1.502:1), die 277.43 x 186.28 um (51,680 um2, goal at most 52,200) | S8 |
-| Scan | at most 16 chains of 800 flops | 16 chains, longest 681; all 16 flush through S8's netlist | S8, `make scan-flush-final` |
-| Cells | about 50,000 | 65,644 synthesized, 73,652 placed in the final database | S8 |
+| Scan | at most 16 chains of 800 flops | 16 chains, longest 681; all 16 flush through S11's netlist | S11, `make scan-flush-final` |
+| Cells | about 50,000 | 73,530 placed in the final database | S11 |
 | SLVT share | at most 35% of cells | 8.4% | S8, `make vt-mix` |
 | Early macro clocks (DR-12) | macro inputs meet hold with hold cells at no more than 1% of them; early macros 10 to 80 ps before the mean, bitmaps within 40 ps | met: early macros 36.7 to 58.9 ps early at SS and 15.4 to 36.0 ps at FF, bitmaps -20.0 to +32.2 ps; inputs keep 75.5 ps of setup (SS) and 8.3 ps of hold (FF) with 3 hold cells at 2,372 macro inputs | S8, `make clock-check`, `make macro-inputs` |
 | Hold cells | counted | 2,850 after the tree and 3,474 after global route (R5: 3,189 and 3,678) | C8, G6 |
 | Signal layers | M1 to M7 | M1 to M7; M8 and M9 carry only power | S8 |
-| Static IR drop | 2% per rail | 1.32% VDD, 1.51% VSS | S8 |
-| Power, workload at TT | none | 73.4 mW, 59.1 mW of it the macros' assumed power | S8 |
+| Static IR drop | 2% per rail | 1.51% at worst | S11 |
+| Power, workload at TT | none | 73.2 mW, 59.1 mW of it the macros' assumed power | S11 |
 | Coverage | 90% of lines and branches | 99.25% and 98.34% | S8 |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20; the two survivors proved equivalent | S8, T5 |
 | Netlist against RTL and synthesis | proved equal | equiv and rtl pass on the final netlist | S8 |
 | Gate-level simulation | every run, random and all-ones starts | 24 of 24 pass | S8 |
 | Structure and crossings | clean | pass, 72 unread capability bits listed with their reason | S8 |
-| Routing | clean | 327 corner-spacing markers (89 M2, 236 M3, 1 M4, 1 M6) between ECO-routed and held wires, pending; R8 without the ECO passes | S8, D1 |
-| DRC, LVS | clean | LVS passes; DRC: 27 M2.S.6 and 84 M3.S.6 in the sampled windows, pending | S8 |
+| Routing | clean | 197 corner-spacing markers (57 M2, 139 M3, 1 M4) between ECO-routed and held wires, pending (S8: 327); R8 without the ECO passes | S11, D1 |
+| DRC, LVS | clean | LVS passes; DRC: 21 M2.S.6 and 53 M3.S.6 in the sampled windows, pending | S11 |
 | Antennas | clean | the kit has no antenna rules | S8 |
-| Detailed route, time and memory | within one session | 1 h 5 min 21 s, 35.2 GB on 11 threads, no marker left (R8); 1 h 23 min 56 s, 35.4 GB, no marker left (R9) | R8, R9 |
-| ECO route of the touched nets | within one session | three rounds in 1 h 7 min: 1,442, 97 and 23 nets routed, no router marker left; the router's check counts 306, 37 and 3 corner-spacing markers on them (E16); on R9 round 1 left 3 markers after three attempts and the stage stopped (E17) | E16, E17 |
-| CI | about 20 minutes | 12 min 5 s alone (P20); 13 min 50 s on eight cores (P19) | P20, P19 |
+| Detailed route, time and memory | within one session | 1 h 7 min 58 s, 34.8 GB on 11 threads, no marker left (R10); 1 h 23 min 56 s, 35.4 GB (R9) | R10, R9 |
+| ECO route of the touched nets | within one session | three rounds in 42 min on R10, no router marker left: round 1 left 4 markers in its first attempt and none in the second, which routed only the 24 nets at them (E22); on R9 the earlier loop stopped with 3 markers (E17) | E22, E17 |
+| CI | about 20 minutes | 12 min 5 s alone (P20); 16 min 41 s on four cores beside an ECO stage (P21, commit 03c3b94) | P20, P21 |
 
 ## Use
 
@@ -157,14 +153,14 @@ CI with the test and the flow side by side (P19, P20).
 Open, each with its figure and its cause in runs/runs.rst. signoff/pending
 lists the corner spacing and the register skew.
 
-- ``make signoff`` from a clean checkout has not passed the ECO stage
-  (S9, E17). On route R9 the scratch route of round 1 left 5, 7 and 3
-  markers in its three attempts, each at other places, where S8's route
-  ended clean in its third attempt (E16). An attempt loop that keeps the
-  clean routes of the last attempt and routes again only the nets at its
-  markers is not yet written.
-- Corner spacing on the ECO's routes: 327 markers in sign-off's routing
-  check and 111 in its sampled DRC windows (S8). Each lies between a wire
+- ``make signoff`` from a clean checkout of the current flow has not run.
+  S10 (clean clone of 2169084) failed sign-off on one reset-port setup
+  path by 0.7 ps. S11 reran its ECO stage and later steps at 03c3b94 and
+  is open only on listed items. The ECO's attempt loop now keeps each
+  attempt's wires and routes again only the nets at its markers (E22:
+  4 markers, then none); on R9 the earlier loop stopped (E17, E20).
+- Corner spacing on the ECO's routes: 197 markers in sign-off's routing
+  check and 74 in its sampled DRC windows (S11; S8: 327 and 111). Each lies between a wire
   that the ECO routed and a wire that its scratch route held as special
   wiring, where the detailed router does not judge the rule (D1). R8
   without the ECO passes the routing check. Three ways missed: the scratch
@@ -174,8 +170,11 @@ lists the corner spacing and the register skew.
   these markers in its report. A route of the touched nets among routed
   neighbours, which the router judges, ran at a third of a full route's
   pace in E1 and was not tried again.
-- Register clock skew is 64.0 ps at SS and 60.7 ps at FF on S8 against the
-  project's 60 ps, the closest of six routed misses (F1 101.5 ps, F2
+- Register clock skew is 60.6 ps at SS and 60.1 ps at FF on S11 (S10:
+  60.8 ps, with K5's span limit; S8: 64.0 ps) against the project's 60 ps.
+  On S10 the late end is a gated family behind a delay buffer of the gated
+  tree whose net reaches 15 inputs over 70.6 x 64.5 um, where the span
+  limit does not apply (W6). Earlier routed misses (F1 101.5 ps, F2
   98.3 ps, F3 78.4 ps, R6 82.8 ps, R9 84.9 ps at SS). Sign-off's own
   clock checks pass. S8's late end is four flops on one leaf of the register tree,
   behind a branch buffer whose net reaches 15 inputs over 88 x 65 um with

@@ -222,7 +222,10 @@ doc/pin_order.csv is not the database's pin table. The views are not
 committed. doc/integration.rst is the datasheet for the chip team and
 doc/bist_scan_plan.rst the BIST and scan plan.
 
-Known limits of the views of S8: the block is not signed off (corner
+S11's make signoff built the views from its final database, and their
+checks passed (the committed pin table is that database's).
+doc/integration.rst and doc/bist_scan_plan.rst still give S8's figures,
+which S11 has not replaced. Known limits of the views of S8: the block is not signed off (corner
 spacing and register skew above); the macros have a typical-only timing
 view, so every time that passes a macro is an estimate; no chip-level run
 has read the views. Build times of S8 on this machine (15 cores): route R8

@@ -287,3 +287,25 @@ insertion delays of the Stallion-DMMU Integration Notes (section Clock,
 runs/s8_clock_insertion.txt). The older list above of what the views
 lack still holds, except the ``bist_fail`` width, which the Stallion-DMMU
 Interface now gives as 14 bits.
+
+Run H4
+======
+
+Run H4 is ``make handoff`` inside run S12's ``make signoff`` (a clean
+clone of commit cd12b4f, release 1.0), on S12's final database, from
+17:57 to 18:00. Every view was written and every check passed: the three
+timing models each hold 1,560 setup, 1,560 hold and 1,456
+clock-to-output arcs, and no port path passes a macro (0 of 4,223 input
+endpoints and 0 of 1,377 output startpoints are macro pins); the LEF
+abstract holds 3,091 signal and 2 supply pins and obstructs M1 to M9;
+the GDS references all 14 macros by name, each an empty cell; the pin
+table of the database equals doc/pin_order.csv. The sizes of the views::
+
+    dmmu.gds 121,489,356   dmmu.lef 479,885   dmmu.spef 143,596,638
+    dmmu.v 9,838,108       dmmu_pg.v 22,596,919
+    dmmu_ss.lib 2,488,974  dmmu_tt.lib 2,485,808  dmmu_ff.lib 2,484,160
+
+``make clock-insertion`` on the same database afterwards gave the
+insertion delays of the Stallion-DMMU Integration Notes (section Clock,
+runs/s12_clock_insertion.txt). S11's make signoff built the views of its
+own database in the same way, with every check passed.

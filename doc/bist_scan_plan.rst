@@ -22,10 +22,10 @@ March C- runs up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0 and up r0
 over 256 addresses, with a solid and then a checkerboard background, which
 alternates by column and by address bit 0. The 64-word macros ignore
 addresses 64 and up. The engine takes 5,378 cycles. From start to
-``bist_done`` the bench measures 7,559 cycles in mid-traffic (run S8,
+``bist_done`` the bench measures 7,559 cycles in mid-traffic (run S12,
 ``test=bist_reg``), 9.45 us at 800 MHz. With idle ports both starts take
-7,469 cycles on the RTL (run BF2) and 7,469 on the final netlist of run S8
-(run BG3). The limit is 50,000 cycles.
+7,469 cycles on the RTL (run BF2) and 7,469 on the final netlist of run
+S12 (run BG5). The limit is 50,000 cycles.
 
 ``bist_done`` stays high until the next start is accepted. ``bist_fail``
 and BIST_FAIL (0x11) hold one bit per macro, 1 for a fail, as the next table
@@ -64,9 +64,9 @@ Scan
 The flow swaps every flop for the scan flop SDFH of the same drive and Vt
 and stitches the chains by placement, then restitches them one leaf clock
 net at a time after the clock tree. No flop has an asynchronous reset, and
-every stage inverts. The final netlist of run S8 holds 10,884 scan flops
+every stage inverts. The final netlist of run S12 holds 10,884 scan flops
 in 16 chains, 15 of 681 flops and one of 669, against 16 chains of 800,
-and all 16 flush through it (run S8, ``make scan-flush-final``). Each
+and all 16 flush through it (run S12, ``make scan-flush-final``). Each
 ``scan_in`` and ``scan_out`` port has its own port buffer. Shift runs at
 100 MHz, so a pattern loads in 681 cycles (6.81 us) while the previous one
 unloads. Capture uses the functional clock.

@@ -8,18 +8,20 @@ Block
 =====
 
 Stallion-DMMU is one flat ASAP7 block per core, clocked at 800 MHz from one
-clock, ``clk``. It holds 14 SRAM macros and 73,652 placed cells (run S8).
+clock, ``clk``. It holds 14 SRAM macros and 72,731 placed cells (run S12).
 Its ports and their protocols are specified in the Stallion-DMMU Interface,
 and its function in the Stallion-DMMU Specification.
 
-The block is not signed off. Its sign-off run S8 leaves open only the
+The block is not signed off. Its release run S12 leaves open only the
 corner-to-corner spacing of wires that the ECO stage routed, in the
-routing and DRC checks, and the project's clock-skew check is over its
-limit. Section `Open items`_ gives both with their figures. Every other
-check of the sign-off run passes, timing in every mode and corner
-included. The figures below come from the final database of run S8 and
-from its sign-off run (Stallion-DMMU Run Records), unless another run is
-named. Run S8 is route R8 with the ECO stage of commit 449ed06.
+routing and DRC checks. The project's clock check misses the register
+skew at the slow corner and the clock window of two L2 TLB macros.
+Section `Open items`_ gives each with its figure. Every other check of
+the sign-off run passes, timing in every mode and corner included. The
+figures below come from the final database of run S12 and from its
+sign-off run (Stallion-DMMU Run Records), unless another run is named.
+Run S12 is ``make signoff`` from a clean checkout of the release 1.0
+design files (commit cd12b4f).
 
 Views
 =====
@@ -60,8 +62,8 @@ macro, and when doc/pin_order.csv is not the pin table of the database.
 The constraints are read from the folder that holds ``constraints/``, and
 they take the port budgets' reference register from the sign-off command's
 ``sdc.tcl`` (/opt/signoff/sdc.tcl). The timing models are written without
-the constraints' input driving cell, whose BUFx4 adds 30.3 ps at SS to the
-mean clock arrival at the registers (run S8). The chip's own driver of each
+the constraints' input driving cell, whose BUFx4 adds 34.7 ps at SS to the
+mean clock arrival at the registers (run S12). The chip's own driver of each
 port takes its place.
 
 Outline and orientation
@@ -120,7 +122,7 @@ The chip's grid connects to these straps, and the block has no other
 supply pin.
 
 The static drop inside the block, fed at its M9 pins, is 1.32% of the
-supply on VDD and 1.51% on VSS (run S8, typical corner, 73.4 mW on the
+supply on VDD and 1.51% on VSS (run S12, typical corner, 73.5 mW on the
 workload). It rests on an assumed macro power of 1.5 mW per macro and 3 mW
 per 256x128 macro, so it is an estimate. The drop of the chip's grid down
 to these pins adds to it. Under the requirements' limit of 2% per rail, the
@@ -136,7 +138,8 @@ it on M6. The clock runs at 800 MHz in the functional and BIST modes and at
 every register, clock gate and macro hangs on it.
 
 The next table gives the insertion delay from the ``clk`` pin at each
-corner, measured on the database of run S8 by ``make clock-insertion``.
+corner, measured on the database of run S12 by ``make clock-insertion``
+(runs/s12_clock_insertion.txt).
 Each corner is timed in a session of its own with the extracted
 parasitics. Arrivals are rising, midway between the early and late arrival
 of the 5% on-chip variation. The first rows take an ideal edge at the pin,
@@ -152,27 +155,28 @@ sign-off does.
      - TT
      - FF
    * - Registers, mean
-     - 371.9
-     - 291.3
-     - 245.8
+     - 349.2
+     - 273.6
+     - 230.9
    * - Registers, earliest to latest
-     - 348.3 to 412.3
-     - 267.2 to 327.7
-     - 220.9 to 280.8
+     - 324.6 to 386.6
+     - 256.5 to 308.6
+     - 212.3 to 264.4
    * - SRAM macros, earliest to latest
-     - 313.4 to 404.3
-     - 248.1 to 317.6
-     - 209.9 to 268.7
+     - 246.2 to 357.9
+     - 196.5 to 277.1
+     - 166.9 to 231.1
    * - Registers, mean, behind a BUFx4 driver
-     - 402.2
-     - 308.9
-     - 257.3
+     - 383.9
+     - 293.5
+     - 244.0
 
 The last row equals the mean clock arrival that sign-off reports for run
-S8 at each corner (402.2, 308.9 and 257.3 ps at SS, TT and FF). Behind that driver the registers'
-arrivals spread over 64.0 ps at SS, 60.4 ps at TT and 60.7 ps at FF. The
-port budgets below count from the
-registers' mean arrival, so the chip balances the clock at the
+S12 at each corner (383.9, 293.5 and 244.0 ps at SS, TT and FF). Behind
+that driver the registers' arrivals spread over 62.0 ps at SS, 52.0 ps at
+TT and 51.7 ps at FF. The earliest macro at SS is
+``u_l2tlb.g_way[2]``, section `Open items`_. The port budgets below count
+from the registers' mean arrival, so the chip balances the clock at the
 neighbouring blocks' port registers to that mean.
 
 Port timing
@@ -182,7 +186,7 @@ Every output is driven straight from a flop, and every input reaches a flop
 through a few gates. Sign-off times each port against an external delay
 counted from the registers' mean clock arrival, with a BUFx4 driving every
 input and 4 fF on every output. The registers at the ports lie within
-40.2 ps of that mean at every corner (run S8), against 62.5 ps allowed. The
+37.0 ps of that mean at every corner (run S12), against 62.5 ps allowed. The
 budgets in the next table are the external delays as signed off in the
 functional and BIST modes. The minimum external delay is 0 everywhere.
 
@@ -268,7 +272,7 @@ most 681 flops (Stallion-DMMU BIST and Scan Plan).
 A BIST run starts on a rising edge of ``bist_start``, which is synchronous
 to ``clk``, or through the register port. The block raises
 ``l2_fill_hold`` and quiets its ports by itself. ``bist_done`` rises after
-7,559 cycles in mid-traffic (run S8), and ``bist_fail`` then holds one bit
+7,559 cycles in mid-traffic (run S12, bench), and ``bist_fail`` then holds one bit
 per macro, 14 bits in all.
 
 SRAM macros and estimates
@@ -295,8 +299,8 @@ following figures rest on that view and are estimates.
 Open items
 ==========
 
-The items in the next table are open on the database of run S8.
-signoff/pending holds the first two, and the Stallion-DMMU Run Records
+The items in the next table are open on the database of run S12.
+signoff/pending holds the first three, and the Stallion-DMMU Run Records
 give the causes and the attempts.
 
 .. list-table::
@@ -306,26 +310,32 @@ give the causes and the attempts.
    * - Item
      - State
    * - Corner spacing
-     - 327 corner-to-corner spacing markers in sign-off's routing check (89 on
-       M2, 236 on M3, 1 on M4, 1 on M6) and 111 in its sampled DRC windows
-       (27 M2.S.6, 84 M3.S.6). Each lies between a wire that the ECO stage
+     - 145 corner-to-corner spacing markers in sign-off's routing check (42
+       on M2, 102 on M3, 1 on M4) and 47 in its sampled DRC windows (13
+       M2.S.6, 34 M3.S.6). Each lies between a wire that the ECO stage
        routed and a wire that its scratch route held as fixed metal, where
-       the detailed router does not judge the rule. The route without the
+       the detailed router does not judge the rule. A route without the
        ECO passes the routing check but misses hold by 27.6 ps and setup by
-       2.3 ps in the flow's timing of its extracted wires, so S8 keeps the
-       ECO. Three ways to route the ECO's nets clean were tried and
-       missed.
+       2.3 ps in the flow's timing of its extracted wires (route R8), so
+       the release keeps the ECO. Three ways to route the ECO's nets clean
+       were tried and missed.
    * - Register clock skew
-     - 64.0 ps at SS and 60.7 ps at FF across the registers' clock pins,
-       against the project's 60 ps (run S8). Every macro clocks within its
-       window. Sign-off's own clock checks pass.
+     - 62.0 ps at SS across the registers' clock pins, against the
+       project's 60 ps (run S12). At FF it is 51.6 ps and passes. The best
+       routed figure is 60.6 ps at SS and 60.1 ps at FF (run S11). Sign-off's
+       own clock checks pass.
+   * - Macro clock windows
+     - ``u_l2tlb.g_way[2]`` is clocked 103.2 ps before the registers' mean
+       at SS, against a window of 10 to 80 ps, and ``u_l2tlb.g_way[3]``
+       5.8 ps before it at FF (run S12). The flow's SRAM tap step had left
+       ``g_way[2]`` at 105.4 ps early on placement parasitics, since no
+       tap near the macro gave an arrival in the window. Setup and hold at
+       the macros' inputs pass in sign-off.
    * - Repeatability
-     - Routes of the same flow from clean clones differ (R7, R8 and R9),
-       since synthesis writes 168 assignment buffers in an order that
-       changes from run to run. A rebuild therefore gives a database close
-       to S8's, not equal. The one rebuild from a clean checkout so far
-       (run S9) stopped in the ECO stage, with 3 router markers left on
-       the touched nets, and was not signed off.
+     - Routes of the same flow from clean clones differ (R7 to R11), since
+       synthesis writes the assignment buffers of the span decoders in an
+       order that changes from run to run. A rebuild therefore gives a
+       database close to S12's, not equal.
    * - Hand-off views at chip level
      - No chip-level timing run or route has read the views. The abstract's
        obstructions cover its pins on their own layers, and it has none on

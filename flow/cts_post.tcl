@@ -190,6 +190,27 @@ for {set round 0} {$round < 3} {incr round} {
     break
   }
 }
+
+# A macro still early by more than the trigger gets delay buffers in front
+# of its own buffer, since no near tap arrives late enough. On run S12 the
+# rounds left u_l2tlb.g_way[2] 55 ps ahead of its target (run W7).
+log_cmd estimate_parasitics -placement
+set delays {}
+foreach entry $clocked {
+  lassign $entry inst buffer near target
+  set short [expr {$target - [rise_arrival [timer_pin $inst clk]]}]
+  if {$short <= $::branch_trigger_ps} {
+    continue
+  }
+  set count [expr {min($::branch_most_delays, int(round($short / $::branch_step_ps)))}]
+  lappend delays [list [$buffer findITerm A] $count]
+}
+set delay_master [[ord::get_db] findMaster $::branch_delay_cell]
+foreach delay $delays {
+  lassign $delay input count
+  delay_branch $input $count $delay_master
+}
+puts "clock: [llength $delays] early SRAM clocks delayed"
 log_cmd estimate_parasitics -placement
 
 set report [open [flow_report_file clock_srams.txt] w]

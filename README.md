@@ -221,8 +221,12 @@ lists the first three.
 - Macro clock windows: on S12 ``u_l2tlb.g_way[2]`` is clocked 103.2 ps
   before the registers' mean at SS (window 10 to 80 ps) and
   ``u_l2tlb.g_way[3]`` 5.8 ps before it at FF. The SRAM tap step found no
-  near tap in the window and has no delay of its own to add (W7). Every
-  macro was in its window on S8, S10 and S11.
+  near tap in the window and had no delay of its own to add (W7). Every
+  macro was in its window on S8, S10 and S11. After release 1.0 the step
+  delays a macro still early after its rounds; on S12's placement this
+  brings ``g_way[2]`` from 105.4 to 56.6 ps early on placement parasitics
+  (K6). It has not been routed, and it does nothing for a late macro such
+  as ``g_way[3]``.
 - The flow does not repeat exactly. Synthesis writes the assignment buffers
   of the span decoders in an order that changes from run to run, with the
   same cells and connections (W4, seen again in S12), so R7 to R11 all

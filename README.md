@@ -83,8 +83,8 @@ spacing, and P20 and P22 CI runs.
 Release 1.0 is commit e6f6860, tagged v1.0, which added these notes. Its RTL,
 tests, constraints, flow, scripts, Makefile and locked limits are those
 of commit cd12b4f, on which run S12 ran `make signoff RECORD=--record
-JOBS=14` in a clean clone with an empty build folder. The commits after
-cd12b4f change only runs/, doc/, the README and the text of
+JOBS=14` in a clean clone with an empty build folder. The commits from
+cd12b4f to e6f6860 change only runs/, doc/, the README and the text of
 signoff/pending (`git diff --stat cd12b4f e6f6860`).
 
 The block is not signed off. S12's verdict is SIGNOFF OPEN, open only on

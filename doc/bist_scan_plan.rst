@@ -12,11 +12,15 @@ BIST bus of ``dmmu_bist`` and compares each read word, setting the macro's
 sticky fail flop on a mismatch. A run starts on a rising edge of the
 ``bist_start`` pin, synchronous to ``clk``, or on a write of 1 to bit 0 of
 BIST_CTRL (0x10), which is acknowledged at once. A start during a run is
-ignored. Both starts run one sequence. The block raises ``l2_fill_hold``
-and waits out the L2's stop time, drops the ``agu``, ``cld`` and ``l1t_wb``
-readies, lets the work in flight finish, and writes back and invalidates the
-tag cache. It then runs March C- on all macros in parallel, writes zeros to
-every word and releases the ports.
+ignored. A start during a register write that drains is taken once the
+write has been acknowledged. Both starts run one sequence. The block raises
+``l2_fill_hold`` and waits out the L2's stop time, drops the ``agu``,
+``cld`` and ``l1t_wb`` readies, lets the work in flight finish, and writes
+back and invalidates the tag cache. It then runs March C- on all macros in
+parallel, writes zeros to every word and releases the ports. With a sweep
+running, March C- begins once the sweep has completed. A run keeps the
+configuration registers (ASID to SWEEP_END) and the sweep count in
+SWEEP_CTRL.
 
 March C- runs up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0 and up r0
 over 256 addresses, with a solid and then a checkerboard background, which
@@ -81,8 +85,9 @@ Test controller
 ===============
 
 The chip's test controller drives the test pins from flops as the next
-table gives. ``rst_n`` stays high during a BIST run, and the L2 stops its
-fills within its stop time after ``l2_fill_hold`` rises.
+table gives. ``rst_n`` stays high during a BIST run. The L2 sends at most 4
+fills from the first cycle in which it sees ``l2_fill_hold`` high, that
+cycle's fill included.
 
 .. list-table::
    :header-rows: 1

@@ -244,11 +244,17 @@ Reset
 below, which the Stallion-DMMU Interface (Clock and reset, Fill hold) and
 the Stallion-DMMU Specification (Reset and initialization) state.
 
-* While ``rst_n`` is low, and during the 256-cycle initialization walk that
-  follows it, every ready output is low and ``l2_fill_hold`` is high. No
-  port accepts a transfer then.
-* The L2 must not send a fill on the fill bus while ``rst_n`` is low. After
-  ``l2_fill_hold`` rises it sends at most 4 more fills.
+* A reset of the block alone holds ``rst_n`` low for 5 to 15 cycles. The
+  block then keeps the fill-tag messages, updates and probe acknowledgements
+  that it owes the L1 and the L2. A power-on reset holds ``rst_n`` low for
+  at least 16 cycles and also clears that state.
+* From the first edge that samples ``rst_n`` low until the 256-cycle
+  initialization walk that follows ends, every ready output is low and
+  ``l2_fill_hold`` is high. A transfer at that edge is taken before the
+  reset acts. The register port answers during the walk.
+* The L2 must not send a fill on the fill bus while ``rst_n`` is low. It
+  sends at most 4 fills from the first cycle in which it sees
+  ``l2_fill_hold`` high, that cycle's fill included.
 * After the walk the block sends no L2 request until it has seen
   ``l2_idle`` high, and no page walk until it has seen ``ptw_idle`` high.
   The L2 and the walker must raise these once they hold no request of the
@@ -265,9 +271,10 @@ Test mode and BIST
 functional use and during BIST, and may be raised only while the block is
 idle. A sufficient sequence is to offer no AGU, capability-load, L1
 write-back or fill traffic, let probes finish, write TC_FLUSH and wait for
-its acknowledgement. The block is reset after ``test_mode`` falls and
-before functional use. ``scan_en`` selects shift through 16 chains of at
-most 681 flops (Stallion-DMMU BIST and Scan Plan).
+its acknowledgement, which comes after a running sweep has completed and
+the tag cache and the L2 port have drained. The block is reset after
+``test_mode`` falls and before functional use. ``scan_en`` selects shift
+through 16 chains of at most 681 flops (Stallion-DMMU BIST and Scan Plan).
 
 A BIST run starts on a rising edge of ``bist_start``, which is synchronous
 to ``clk``, or through the register port. The block raises

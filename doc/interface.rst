@@ -39,11 +39,18 @@ middle of the west edge.
      - 1
      - Reset, active low, synchronous to ``clk``.
 
-While ``rst_n`` is low, and during the initialization walk that follows it,
-every ready output is low and ``l2_fill_hold`` is high. No port accepts a
-transfer then. STATUS bit 0 reads 1 during the walk. The walk lasts 256
-cycles. The first operation can be accepted in the first cycle in which
-``aguP_ready`` is high.
+From the first edge that samples ``rst_n`` low until the initialization
+walk that follows ends, every ready output is low and ``l2_fill_hold`` is
+high. A transfer at that edge is taken before the reset acts. The walk lasts
+256 cycles. The register port answers during the walk, and STATUS bit 0
+reads 1 then. A write that drains (Stallion-DMMU Specification, Registers)
+is acknowledged after the walk. The first operation can be accepted in the
+first cycle in which ``aguP_ready`` is high.
+
+A reset of the block alone holds ``rst_n`` low for 5 to 15 cycles. The L1
+and the L2 are not reset with it, and the block keeps what it owes them (see
+Requests that meet). A power-on reset holds ``rst_n`` low for at least 16
+cycles and also clears that state.
 
 AGU operations (west)
 =====================
@@ -348,8 +355,9 @@ range of the fill-bus corridor.
      - 576
      - ``fbi_data`` two cycles later.
 
-The bus has no stall. The L2 owns it, and stops sending fills within its stop
-time of 4 cycles after ``l2_fill_hold`` rises.
+The bus has no stall. The L2 owns it and has a stop time of 4 cycles. It
+sends at most 4 fills from the first cycle in which it sees ``l2_fill_hold``
+high, that cycle's fill included.
 
 L2 ports (south)
 ================
@@ -440,9 +448,11 @@ request's id. Fills may return in any order. The L2 handles requests to one
 address in the order received. The block issues these requests:
 
 - A tag-line read (kind 1) of the beat that holds the tag line, with
-  ownership of that tag line. A beat holds two tag lines. The line with
-  address bit 10 clear is in bytes 7:0. The byte mask names the 8 bytes of
-  the tag line asked for, and ownership is of that line only.
+  ownership of that tag line. A beat holds two tag lines. The tag line lies
+  at byte ``TAG_BASE + PA[47:10] * 8``, so bit 3 of that address picks
+  bytes 7:0 (bit 3 clear) or 15:8 (bit 3 set) of the beat. The byte mask
+  names the 8 bytes of the tag line asked for, and ownership is of that line
+  only.
 - A tag-line write-back (kind 2) with the 8 bytes of the line in the mask.
   It gives up ownership.
 - A probe acknowledgement (kind 3) at the probed line's beat. It carries the
@@ -461,7 +471,12 @@ of the line that it holds, and answers with a probe acknowledgement that
 carries the line if it was dirty. The line is then invalid in this block. The
 L2 sends a probe for a line only after the fill that granted this block the
 line has been accepted. A probe of a line that this block does not hold is
-answered with an empty acknowledgement.
+answered with an empty acknowledgement. Acknowledgements leave in the order
+in which the probes were taken.
+
+A clean tag line leaves the cache without a request. The L2 then still
+counts the block as its owner, a later probe of the line gets an empty
+acknowledgement, and the block may read the line with ownership again.
 
 Fill hold
 ---------
@@ -469,8 +484,9 @@ Fill hold
 The block raises ``l2_fill_hold`` when its free pending-tracker or write
 buffer entries fall to the stop time plus two, when writes to its macros have
 waited too long, during reset and the initialization walk, and during a BIST
-run or a tag-cache flush. The L2 sends at most 4 more fills after the edge
-at which it sees the hold high, and sends none while ``rst_n`` is low.
+run or a tag-cache flush. The L2 sends at most 4 fills from the first cycle
+in which it sees ``l2_fill_hold`` high, that cycle's fill included, and
+sends none while ``rst_n`` is low.
 
 Page walker (south)
 ===================
@@ -633,11 +649,22 @@ given below.
        readies, lets operations, refills and loads in flight finish, writes
        back and invalidates the tag cache, runs March C- and the
        initialization walk, and releases.
-   * - A reset of the block alone with a walk or L2 reads outstanding.
-     - Outstanding requests are forgotten. No new request is sent until the
-       walker and the L2 have reported idle, so an old response is dropped.
-       The tag cache is discarded with its dirty lines, whose tags in memory
-       are then stale.
+   * - A reset of the block alone with operations or capability loads held,
+       or with a walk or L2 reads outstanding.
+     - Operations and capability loads that the block holds when the reset
+       acts are discarded and get no result. Outstanding requests are
+       forgotten. No new request is sent until the walker and the L2 have
+       reported idle, and every fill and walk response before then is
+       dropped. The tag cache is discarded with its dirty lines, whose tags
+       in memory are then stale. Lines in the fill-bus stages leave on
+       ``fbo`` two cycles after they entered, and each gets its fill-tag
+       message in the next cycle. A line whose tags were in the cache before
+       the reset acted gets them. Any other line gets a pending message.
+       Every line whose message said pending, before or during the reset,
+       gets its update after the walk, with the tags of the tag table in
+       memory. Updates and clears queued on the update lane still leave. A
+       probe taken before the reset acts and not yet acknowledged is
+       acknowledged after the walk, with an empty acknowledgement.
    * - A sweep with stores to its range.
      - Not allowed. Software writes the range back from every L1 and hands
        the write-backs over before the start. No core stores to the range,

@@ -511,8 +511,9 @@ tag lines. A tag line is valid in at most one tag cache. Every tag-line read
 asks the L2 for ownership. To move a line, the L2 probes its owner, which
 returns the line with its acknowledgement when it is dirty and invalidates
 it. A probe is answered only after every held write-back of that line has
-been merged. This departs from the plan, which had no probe (see
-`Departures from the plan`_).
+been merged. The block holds one probe at a time, from the handshake until
+the L2 has taken its acknowledgement. This departs from the plan, which had
+no probe (see `Departures from the plan`_).
 
 Fill tags
 ---------
@@ -554,8 +555,9 @@ cycle they need. Refills, merges, clears and probe invalidations use the
 other cycles. The block raises ``l2_fill_hold`` from a flop when writes have
 waited too long, when free pending-tracker or write-buffer entries fall to
 the L2's stop time plus two, during reset and the initialization walk, and
-while a BIST run or a flush needs the fill bus quiet. The L2 stops sending
-fills within its stop time of 4 cycles.
+while a BIST run or a flush needs the fill bus quiet. The L2 has a stop time
+of 4 cycles. It sends at most 4 fills from the first cycle in which it sees
+``l2_fill_hold`` high, that cycle's fill included.
 
 The write engine runs one operation at a time and picks, highest first:
 refills, probes, sweep clears, sweep lookups, write-back grants, merges and
@@ -607,8 +609,9 @@ The engine handles one tagged granule at a time, in ascending order, at
 about 20 cycles a granule with an L2 latency of 1 to 12 cycles. It keeps
 one 128-bit bitmap beat and its region offset, so consecutive bases in one
 beat need one read. The cleared count is zeroed at the start, saturates at
-2^32 - 1 and is final when the busy bit falls. An empty or reversed range
-ends at once with a count of zero.
+2^32 - 1 and is final when the busy bit falls. The busy bit falls only once
+the L1 has taken the last clear. An empty or reversed range ends at once
+with a count of zero.
 
 L2 port
 =======
@@ -631,7 +634,8 @@ Registers
 
 The register port holds the registers in the next table. Each is 64 bits
 wide. An unmapped address reads zero and ignores writes, and is still
-acknowledged.
+acknowledged. Write-only registers, and bits outside a register's field,
+read zero.
 
 .. list-table::
    :header-rows: 1
@@ -662,7 +666,7 @@ acknowledged.
    * - 0x04
      - TAG_BASE
      - RW
-     - Physical base of the tag table, bits 47:0.
+     - Physical base of the tag table, bits 47:0. Bits 2:0 are ignored.
    * - 0x05
      - BITMAP_BASE
      - RW
@@ -670,7 +674,8 @@ acknowledged.
    * - 0x06
      - REGION_BASE
      - RW
-     - Virtual base of the revocable region, bits 63:0.
+     - Virtual base of the revocable region, bits 63:0. Bits below the
+       region size are ignored.
    * - 0x07
      - REGION_SIZE
      - RW
@@ -678,11 +683,14 @@ acknowledged.
    * - 0x08
      - SWEEP_START
      - RW
-     - First physical address of the sweep, bits 47:0.
+     - First physical address of the sweep, bits 47:0. Bits 3:0 are
+       ignored.
    * - 0x09
      - SWEEP_END
      - RW
-     - Physical address after the sweep's range, bits 47:0.
+     - Physical address after the sweep's range, bits 47:0. Bits 3:0 are
+       ignored, so the sweep covers granules SWEEP_START / 16 up to
+       SWEEP_END / 16, that one excluded.
    * - 0x0a
      - SWEEP_CTRL
      - RW
@@ -706,7 +714,8 @@ acknowledged.
    * - 0x0f
      - TC_FLUSH
      - W
-     - Write back and invalidate the tag cache.
+     - Write back and invalidate the tag cache. Acknowledged after a
+       running sweep has completed.
    * - 0x10
      - BIST_CTRL
      - RW
@@ -722,30 +731,45 @@ SWEEP_START or SWEEP_END while a sweep runs is ignored, and so is a sweep
 start. BITMAP_BASE and the region registers must not change during a sweep,
 and a change must be followed by BM_FLUSH.
 
-A write of ASID or PT_ROOT, and every flush, is acknowledged only once it
-has taken effect. The block stops accepting operations, drains both pipes,
-the loads held in the return paths and any walk or refill in flight, makes
-the change and acknowledges. Operations accepted after the acknowledgement
-see the new value.
+A write of ASID or PT_ROOT, and every flush, drains what it concerns. A
+write of ASID or PT_ROOT and a TLB flush wait for the operations and the
+walk in flight, BM_FLUSH for the loads and their bitmap refills, and
+TC_FLUSH for the tag cache, a running sweep and the L2 port. Meanwhile the
+first two hold ``aguP_ready`` low, BM_FLUSH holds ``cldP_ready`` low, and
+TC_FLUSH raises the fill hold and holds ``l1t_wb_ready`` low. Each is
+acknowledged once it has taken effect. Operations accepted after the
+acknowledgement see the new value.
 
 Reset and initialization
 ========================
 
 ``rst_n`` is synchronous and active low. Only control state is reset.
-Datapath flops are not.
+Datapath flops are not. A reset of the block alone holds ``rst_n`` low for
+5 to 15 cycles. It leaves alone the state that the L1 and the L2, which are
+not reset, wait on: the fill-bus stages and the fill-tag lane, the pending
+tracker's tag lines and waiting masks, the update lane and the probe
+register. A reset of 16 cycles or more is taken as a power-on reset and also
+clears the tracker, the update lane and the probe register.
 
 After reset, and after every BIST run, an initialization walk writes zeros
 into every word of every macro through the BIST collars (256 cycles) and
-clears every valid flop. During reset and the walk every ready output is
-low, so no port accepts a transfer, and ``l2_fill_hold`` is high. The L2
-must not send a fill while ``rst_n`` is low. After the walk the block sends
-no L2 request until ``l2_idle`` has been seen high, and no walk until
-``ptw_idle`` has been seen high.
+clears every valid flop but those kept for the L1 and the L2. From the first edge that samples ``rst_n`` low
+until the walk ends, every ready output is low and ``l2_fill_hold`` is high.
+A transfer at that edge is taken before the reset acts. The register port
+answers during the walk. The L2 must not send a fill while ``rst_n`` is
+low. After the walk the block sends no L2 request until ``l2_idle`` has been
+seen high, and no walk until ``ptw_idle`` has been seen high.
 
 A reset discards the tag cache, dirty lines included. The tag table in
 memory is then stale for every line that was dirty. Software that resets
 the block alone must treat the tags of the lines it had changed as lost, and
-clear them in memory or rewrite the capabilities.
+clear them in memory or rewrite the capabilities. A fill lookup in the
+cycles after the reset acts reads no macro and reports pending. Each tracker
+entry sends its tag-line read again once ``l2_idle`` has been seen, and the
+refill gives every waiting line its update. A probe held in the probe
+register, or answered but not yet taken by the L2, is answered again after
+the walk. The L2 port drops every fill that arrives before ``l2_idle`` has
+been seen high, since it can only answer a request from before the reset.
 
 Memory BIST and scan
 ====================
@@ -762,10 +786,14 @@ w1, down r1 w0, up-or-down r0, with a solid and a checkerboard background.
 
 A run is started by a rising edge of the ``bist_start`` pin or by a write
 of BIST_CTRL, which is acknowledged at once. A start while a run is pending
-or running is ignored. Both starts run one sequence. The block raises ``l2_fill_hold`` and waits the L2's stop
-time, drops the ``agu``, ``cld`` and ``l1t_wb`` readies, lets refills and
-loads in flight finish, writes back and invalidates the tag cache, runs
-March C-, runs the initialization walk and releases. ``bist_done`` and
+or running is ignored. A start during a register write that drains is
+taken once the write has been acknowledged. Both starts run one sequence.
+The block raises ``l2_fill_hold`` and waits the L2's stop time, drops the
+``agu``, ``cld`` and ``l1t_wb`` readies, lets refills and loads in flight
+finish, writes back and invalidates the tag cache, runs March C-, runs the
+initialization walk and releases. With a sweep running, March C- begins
+once the sweep has completed. A run keeps the configuration registers
+(ASID to SWEEP_END) and the sweep count in SWEEP_CTRL. ``bist_done`` and
 ``bist_fail`` report the result, and BIST_CTRL and BIST_FAIL hold it until
 the next start. The engine takes 5,378 cycles: 5,120 March operations, two
 idle cycles at the background changes and the 256-cycle walk. From start to
@@ -785,12 +813,13 @@ in every cycle. The block's function is then not defined, and ``test_mode``
 must be low in functional use and during BIST. It may be raised only while
 the block is idle. A sufficient sequence is to offer no AGU, capability-load,
 L1 write-back or fill traffic, let probes finish, write TC_FLUSH and wait
-for its acknowledge, which comes only once the tag cache, the sweep engine
-and the L2 port have drained. Otherwise a write-back that the tag cache
-holds can be written into two ways of one set. After ``test_mode`` falls,
-the gated state holds what it last loaded, so the block is reset before
-functional use. The bench crosses a ``test_mode`` stretch without a reset
-only in ``test=fill_stress``, which checks the fill-bus stages alone.
+for its acknowledgement, which comes after a running sweep has completed
+and the tag cache and the L2 port have drained. Otherwise a write-back that
+the tag cache holds can be written into two ways of one set. After
+``test_mode`` falls, the gated state holds what it last loaded, so the
+block is reset before functional use. The bench crosses a ``test_mode``
+stretch without a reset only in ``test=fill_stress``, which checks the
+fill-bus stages alone.
 
 Floorplan and clocking
 ======================

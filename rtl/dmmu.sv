@@ -162,12 +162,14 @@ module dmmu
   logic                           hold_wb;
   logic                           hold_fill;
   logic                           ctrl_init;
+  logic                           cold_reset;
 
   // Unit idles
   logic                           pipe0_idle;
   logic                           pipe1_idle;
   logic                           l2tlb_idle;
   logic                           l2_port_idle;
+  logic                           probe_ack_sent;
   logic                           ret0_idle;
   logic                           ret1_idle;
   logic                           tag_cache_idle;
@@ -215,6 +217,7 @@ module dmmu
   logic [63:0]                    sw_look_rsp_tags;
   logic                           sw_clear_valid;
   logic                           sw_clear_ready;
+  logic                           sw_clear_busy;
   logic [GRANULE_W-1:0]           sw_clear_granule;
 
   // ==========================================================================
@@ -257,6 +260,7 @@ module dmmu
     .hold_wb          (hold_wb),
     .hold_fill        (hold_fill),
     .ctrl_init        (ctrl_init),
+    .cold_reset       (cold_reset),
     .pipe0_idle       (pipe0_idle),
     .pipe1_idle       (pipe1_idle),
     .l2tlb_idle       (l2tlb_idle),
@@ -422,6 +426,7 @@ module dmmu
     .l2_fill_data  (l2_fill_data),
     .l2_idle       (l2_idle),
     .ctrl_init     (ctrl_init),
+    .probe_ack_sent (probe_ack_sent),
     .idle          (l2_port_idle)
   );
 
@@ -499,7 +504,6 @@ module dmmu
 
   dmmu_fill_bus u_fill_bus (
     .clk       (clk),
-    .rst_n     (rst_n),
     .fbi_valid (fbi_valid),
     .fbi_data  (fbi_data),
     .fbo_valid (fbo_valid),
@@ -556,9 +560,12 @@ module dmmu
     .sw_clear_valid    (sw_clear_valid),
     .sw_clear_ready    (sw_clear_ready),
     .sw_clear_granule  (sw_clear_granule),
+    .sw_clear_busy     (sw_clear_busy),
+    .probe_ack_sent    (probe_ack_sent),
     .ctrl_hold_wb      (hold_wb),
     .ctrl_hold_fill    (hold_fill),
     .ctrl_init         (ctrl_init),
+    .cold_reset        (cold_reset),
     .idle              (tag_cache_idle),
     .flush_valid       (tc_flush),
     .flush_done        (tc_flush_done),
@@ -590,6 +597,7 @@ module dmmu
     .sw_clear_valid    (sw_clear_valid),
     .sw_clear_ready    (sw_clear_ready),
     .sw_clear_granule  (sw_clear_granule),
+    .sw_clear_busy     (sw_clear_busy),
     .req_valid         (c_req_valid[CLIENT_SWEEP]),
     .req_ready         (c_req_ready[CLIENT_SWEEP]),
     .req_kind          (c_req_kind[CLIENT_SWEEP]),

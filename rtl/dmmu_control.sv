@@ -52,6 +52,7 @@ module dmmu_control
   output logic                   hold_wb,
   output logic                   hold_fill,
   output logic                   ctrl_init,
+  output logic                   cold_reset,
 
   // Unit idles
   input  logic                   pipe0_idle,
@@ -185,6 +186,21 @@ module dmmu_control
       start_pin_last <= start_pin;
     end
   end
+
+  // ==========================================================================
+  // Power-on reset
+  // ==========================================================================
+  // A reset of COLD_RESET_CYCLES cycles or more also clears the state that a
+  // reset of the block alone keeps for the L1 and the L2: the pending
+  // tracker, the update lane and the probe register. The history flops have
+  // no reset, so they fill with ones from any start.
+  logic [COLD_RESET_CYCLES-2:0] reset_history;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[COLD_RESET_CYCLES-3:0], !rst_n};
+  end
+
+  assign cold_reset = !rst_n && (&reset_history);
 
   // ==========================================================================
   // BIST request

@@ -6,7 +6,6 @@ module dmmu_fill_bus
   import dmmu_pkg::*;
 (
   input  logic              clk,
-  input  logic              rst_n,
   input  logic              test_mode,
 
   // From the L2, south edge
@@ -31,14 +30,12 @@ module dmmu_fill_bus
   // --------------------------------------------------------------------------
   // Valid flops
   // --------------------------------------------------------------------------
+  // No reset: a line in either stage when the block is reset still reaches
+  // the L1, which is not reset with the block. The L2 sends no fill while
+  // rst_n is low, so both stages are empty two cycles into any reset.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      s1_valid <= 1'b0;
-      fbo_valid <= 1'b0;
-    end else begin
-      s1_valid <= fbi_valid;
-      fbo_valid <= s1_valid;
-    end
+    s1_valid <= fbi_valid;
+    fbo_valid <= s1_valid;
   end
 
   // --------------------------------------------------------------------------

@@ -37,6 +37,7 @@ module dmmu_l2_port
 
   // Control
   input  logic                              ctrl_init,
+  output logic                              probe_ack_sent,
   output logic                              idle
 );
 
@@ -123,7 +124,7 @@ module dmmu_l2_port
       end
       l2_req_valid <= head_valid_next;
       c_fill_valid <= '0;
-      if (l2_fill_valid && l2_fill_ready) begin
+      if (l2_fill_valid && l2_fill_ready && l2_seen_idle) begin
         c_fill_valid[l2_fill_id[L2_ID_W-1 -: 2]] <= 1'b1;
       end
       l2_fill_ready <= 1'b1;
@@ -131,8 +132,10 @@ module dmmu_l2_port
     end
   end
 
-  // Nothing leaves after reset until the L2 has been seen idle, so that a
-  // fill for a request from before the reset can never match a new one
+  // Nothing leaves after reset until the L2 has been seen idle, and every
+  // fill before then answers a request from before the reset. Such fills
+  // are taken and dropped, so that none can match a new request that waits
+  // with the same tag.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       l2_seen_idle <= 1'b0;
@@ -141,6 +144,12 @@ module dmmu_l2_port
     end else if (l2_idle) begin
       l2_seen_idle <= 1'b1;
     end
+  end
+
+  // Probe answer taken by the L2. No reset: an answer taken at the edge at
+  // which a reset acts has left, and the tag cache must not send it again.
+  always_ff @(posedge clk) begin
+    probe_ack_sent <= l2_req_valid && l2_req_ready && (l2_req_kind == L2_PROBE_ACK);
   end
 
   // --------------------------------------------------------------------------

@@ -23,6 +23,7 @@ package dmmu_pkg;
   localparam int GRANULE_W      = 44;
   localparam int FILL_W         = 576;
   localparam int L2_STOP_CYCLES = 4;
+  localparam int COLD_RESET_CYCLES = 16;
 
   // --------------------------------------------------------------------------
   // Capability format, bits of the 129-bit port vector

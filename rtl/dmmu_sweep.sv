@@ -30,6 +30,7 @@ module dmmu_sweep
   output logic                  sw_clear_valid,
   input  logic                  sw_clear_ready,
   output logic [GRANULE_W-1:0]  sw_clear_granule,
+  input  logic                  sw_clear_busy,
 
   // L2 client
   output logic                  req_valid,
@@ -64,7 +65,8 @@ module dmmu_sweep
     BEAT_READ,
     BEAT_WAIT,
     TEST,
-    CLEAR
+    CLEAR,
+    FINISH
   } state_t;
 
   state_t state;
@@ -296,8 +298,7 @@ module dmmu_sweep
           if (pending_tags != '0) begin
             state <= CAP_READ;
           end else if (last_line) begin
-            state <= IDLE;
-            busy <= 1'b0;
+            state <= FINISH;
           end else begin
             state <= LOOKUP;
           end
@@ -350,6 +351,14 @@ module dmmu_sweep
         CLEAR: begin
           if (clear_done) begin
             state <= SCAN;
+          end
+        end
+
+        // The tag cache holds a clear until the L1 has taken it
+        FINISH: begin
+          if (!sw_clear_busy) begin
+            state <= IDLE;
+            busy <= 1'b0;
           end
         end
 

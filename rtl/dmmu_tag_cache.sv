@@ -67,11 +67,16 @@ module dmmu_tag_cache
   input  logic                  sw_clear_valid,
   output logic                  sw_clear_ready,
   input  logic [GRANULE_W-1:0]  sw_clear_granule,
+  output logic                  sw_clear_busy,
+
+  // Probe answer taken by the L2
+  input  logic                  probe_ack_sent,
 
   // Control
   input  logic                  ctrl_hold_wb,
   input  logic                  ctrl_hold_fill,
   input  logic                  ctrl_init,
+  input  logic                  cold_reset,
   output logic                  idle,
   input  logic                  flush_valid,
   output logic                  flush_done,
@@ -236,17 +241,20 @@ module dmmu_tag_cache
   // ==========================================================================
   // Fill lookup, S2 cycle
   // ==========================================================================
+  // A fill in S1 or S2 when the block is reset still gets its fill-tag
+  // message, so these valid flops have no reset. The cache is discarded
+  // from the edge at which the reset acts, and during the walk S1 reads no
+  // macro: a lookup in S2 then says pending, and the line gets its tags
+  // from memory after the walk.
   logic                  s2_valid;
+  logic                  s2_unread;
   logic [LINE_W-1:0]     s2_line;
   logic [TAG_LINE_W-1:0] s2_tl;
   logic [3:0]            s2_index;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || ctrl_init) begin
-      s2_valid <= 1'b0;
-    end else begin
-      s2_valid <= s1_valid;
-    end
+    s2_valid <= s1_valid;
+    s2_unread <= ctrl_init;
   end
 
   logic s2_clk;
@@ -300,17 +308,13 @@ module dmmu_tag_cache
   logic       s2_alloc;
 
   assign lookup_tags = (base_tags & ~fwd_known) | (fwd_tags & fwd_known);
-  assign pending = !line_hit;
+  assign pending = !line_hit || s2_unread || ctrl_init;
   assign s2_setbit = s2_valid && trk_s2_hit;
   assign s2_alloc = s2_valid && pending && !trk_s2_hit;
 
   // Fill-tag lane flops
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      l1t_fill_valid <= 1'b0;
-    end else begin
-      l1t_fill_valid <= s2_valid;
-    end
+    l1t_fill_valid <= s2_valid;
   end
 
   logic fill_tag_clk;
@@ -337,6 +341,7 @@ module dmmu_tag_cache
     .clk               (clk),
     .rst_n             (rst_n),
     .clear             (ctrl_init),
+    .cold_reset        (cold_reset),
     .test_mode         (test_mode),
     .s2_valid          (s2_valid),
     .s2_tl             (s2_tl),
@@ -431,6 +436,7 @@ module dmmu_tag_cache
     .clk                   (clk),
     .rst_n                 (rst_n),
     .init                  (ctrl_init),
+    .cold_reset            (cold_reset),
     .test_mode             (test_mode),
     .s1_valid              (s1_valid),
     .s2_valid              (s2_valid),
@@ -500,6 +506,7 @@ module dmmu_tag_cache
     .prb_line              (l2_prb_line),
     .probe_busy            (probe_busy),
     .probe_tl              (probe_tl),
+    .probe_ack_sent        (probe_ack_sent),
     .look_valid            (sw_look_valid),
     .look_ready            (sw_look_ready),
     .look_line             (sw_look_line),
@@ -508,6 +515,7 @@ module dmmu_tag_cache
     .erase_valid           (sw_clear_valid),
     .erase_ready           (sw_clear_ready),
     .erase_granule         (sw_clear_granule),
+    .erase_busy            (sw_clear_busy),
     .filter_valid          (filter_valid),
     .filter_line           (filter_line),
     .filter_mask           (filter_mask),
@@ -557,8 +565,7 @@ module dmmu_tag_cache
   // ==========================================================================
   dmmu_tc_update u_update (
     .clk               (clk),
-    .rst_n             (rst_n),
-    .clear             (ctrl_init),
+    .cold_reset        (cold_reset),
     .test_mode         (test_mode),
     .push              (upd_push),
     .push_clear        (upd_push_clear),

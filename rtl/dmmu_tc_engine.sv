@@ -26,6 +26,7 @@ module dmmu_tc_engine
   input  logic                       clk,
   input  logic                       rst_n,
   input  logic                       init,
+  input  logic                       cold_reset,
   input  logic                       test_mode,
 
   // Fill lookups in S1 and S2
@@ -113,6 +114,7 @@ module dmmu_tc_engine
   input  logic [TAG_LINE_W-1:0]      prb_line,
   output logic                       probe_busy,
   output logic [TAG_LINE_W-1:0]      probe_tl,
+  input  logic                       probe_ack_sent,
 
   // Sweep lookup and clear
   input  logic                       look_valid,
@@ -123,6 +125,7 @@ module dmmu_tc_engine
   input  logic                       erase_valid,
   output logic                       erase_ready,
   input  logic [GRANULE_W-1:0]       erase_granule,
+  output logic                       erase_busy,
   output logic                       filter_valid,
   output logic [LINE_W-1:0]          filter_line,
   output logic [3:0]                 filter_mask,
@@ -195,10 +198,10 @@ module dmmu_tc_engine
   logic [33:0]           rmw_tag_word;
 
   // Probe, sweep lookup, sweep clear
+  logic                  probe_answered;
   logic                  look_busy;
   sweep_t                look_state;
   logic [TAG_LINE_W-1:0] look_tl;
-  logic                  erase_busy;
   sweep_t                erase_state;
   logic [GRANULE_W-1:0]  erase_target;
 
@@ -245,7 +248,7 @@ module dmmu_tc_engine
   assign other_any = pick_erase || pick_look || pick_grant || pick_merge;
   assign deferred = defer && other_any;
   assign pick_refill = trk_refill_valid && !deferred;
-  assign pick_probe = probe_busy && !deferred;
+  assign pick_probe = probe_busy && !probe_answered && !deferred;
   assign pick_flush = (flush_state == FLUSH_WALK) && !deferred;
   assign pick_any = pick_refill || pick_probe || other_any || pick_flush;
 
@@ -756,19 +759,35 @@ module dmmu_tc_engine
   // ==========================================================================
   // Probe register
   // ==========================================================================
+  // A probe is held until the L2 has taken its answer. A reset of the block
+  // alone or a BIST run clears the request queue and the L2 port, and with
+  // them an answer on its way; the probe is then answered again after the
+  // initialization walk. One probe at a time keeps the answers in order.
   logic probe_accept;
   logic probe_busy_next;
 
   assign probe_accept = prb_valid && prb_ready;
-  assign probe_busy_next = (probe_busy && !probe_finish) || probe_accept;
+  assign probe_busy_next = (probe_busy && !probe_ack_sent) || probe_accept;
+
+  always_ff @(posedge clk) begin
+    if (cold_reset) begin
+      probe_busy <= 1'b0;
+    end else begin
+      probe_busy <= probe_busy_next;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || init) begin
-      probe_busy <= 1'b0;
       prb_ready <= 1'b0;
+      probe_answered <= 1'b0;
     end else begin
-      probe_busy <= probe_busy_next;
       prb_ready <= !probe_busy_next;
+      if (probe_accept) begin
+        probe_answered <= 1'b0;
+      end else if (probe_finish) begin
+        probe_answered <= 1'b1;
+      end
     end
   end
 

@@ -6,6 +6,10 @@
 // installs the line. The entry number is the L2 tag of its READ_OWN. The
 // waiting mask has one bit per data line of the 1 KB whose fill-tag message
 // said pending; each gets an update when the line is installed.
+//
+// The L1 keeps waiting through a reset of the block alone, so the entries
+// stay. The reset and the initialization walk forget only the requests in
+// flight: each entry sends its READ_OWN again once the walk has ended.
 
 module dmmu_tc_pending
   import dmmu_pkg::*;
@@ -17,6 +21,7 @@ module dmmu_tc_pending
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  clear,
+  input  logic                  cold_reset,
   input  logic                  test_mode,
 
   // Fill lookup in S2
@@ -177,8 +182,12 @@ module dmmu_tc_pending
   assign alloc_mask = s2_valid ? index_bit : 16'd0;
   assign fill_taken = fill_valid && entry_valid[fill_tag[ENTRY_W-1:0]] && entry_issued[fill_tag[ENTRY_W-1:0]] && !entry_arrived[fill_tag[ENTRY_W-1:0]];
 
+  logic forget;
+
+  assign forget = !rst_n || clear;
+
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
+    if (cold_reset) begin
       entry_valid <= '0;
       entry_issued <= '0;
       entry_arrived <= '0;
@@ -203,6 +212,13 @@ module dmmu_tc_pending
             entry_look[entry] <= 1'b1;
           end
         end
+      end
+
+      // Requests in flight and sweep lookups are lost with the reset
+      if (forget) begin
+        entry_issued <= '0;
+        entry_arrived <= '0;
+        entry_look <= '0;
       end
     end
   end

@@ -7,13 +7,15 @@
 // order, one per cycle. A tag line stays in the tag cache while a message
 // for one of its lines is queued here (pin query), so an L1 that refetches
 // such a line gets its tags on the fill-tag lane and drops the old update.
+//
+// The L1 is not reset with the block, so only a power-on reset empties the
+// lane. Messages queued at a reset of the block alone still leave.
 
 module dmmu_tc_update
   import dmmu_pkg::*;
 (
   input  logic                  clk,
-  input  logic                  rst_n,
-  input  logic                  clear,
+  input  logic                  cold_reset,
   input  logic                  test_mode,
 
   // New descriptor from the write engine
@@ -92,7 +94,7 @@ module dmmu_tc_update
   // Descriptor control
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
+    if (cold_reset) begin
       slot_valid <= '0;
       read_pointer <= 1'b0;
       write_pointer <= 1'b0;
@@ -160,7 +162,7 @@ module dmmu_tc_update
   assign head_tags = head.word[head_index * 4 +: 4];
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
+    if (cold_reset) begin
       upd_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else if (out_free) begin
@@ -213,7 +215,7 @@ module dmmu_tc_update
   // Assertions
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (rst_n && !clear) begin
+    if (!cold_reset) begin
       assert (!(push && !space));
       assert (!(emit && !head_valid));
     end

@@ -51,6 +51,22 @@ module dmmu_tb;
     cycle <= cycle + 1;
   end
 
+  // Cycle of the first edge that samples rst_n low
+  logic   reset_sampled;
+  longint reset_act_cycle;
+
+  initial begin
+    reset_sampled = 0;
+    reset_act_cycle = -1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n && !reset_sampled) begin
+      reset_act_cycle <= cycle;
+    end
+    reset_sampled <= !rst_n;
+  end
+
   // Ports
   logic                  agu0_valid;
   logic                  agu0_ready;
@@ -678,7 +694,7 @@ module dmmu_tb;
     reg_req = 1;
     reg_we = 0;
     reg_addr = REG_ID;
-    step(8);
+    step(18);
     reset_command = 0;
     `WAIT_FOR(reg_ack, 2000, "REG_ID acknowledge after reset")
     identity = reg_rdata;
@@ -1196,6 +1212,7 @@ module dmmu_tb;
     empty_sweep(cfg(CFG_SWEEP_END), cfg(CFG_SWEEP_START));
     step(800);
     sweep_lookup_wait();
+    sweep_last_clear_held();
     finish_run();
   endtask
 
@@ -1265,6 +1282,103 @@ module dmmu_tb;
     sweep_active = 0;
   endtask
 
+  // ==========================================================================
+  // Last clear held by the L1
+  // ==========================================================================
+  // Each case sweeps one tag line up to its last revoked granule, whose tag
+  // and that of an earlier revoked granule are set by capability stores.
+  // The L1 holds the last clear on the update lane, and SWEEP_CTRL is read
+  // back to back until busy falls.
+  localparam int CLEAR_HOLD_CASES = 6;
+
+  task automatic set_tag_by_store(logic [37:0] index, int granule);
+    logic [LINE_W-1:0] line;
+    line = {index, 4'(granule >> 2)};
+    u_l1.request(line);
+    `WAIT_FOR(u_l1.is_resident(line) && !u_l1.is_pending(line), 4000, "a line to store a capability into")
+    u_l1.store(line, granule % 4, 1'b1);
+    u_l1.evict(line);
+    `WAIT_FOR(!u_l1.write_back_waiting(line), 4000, "the capability store's write-back")
+  endtask
+
+  task automatic sweep_last_clear_held();
+    int                holds [CLEAR_HOLD_CASES] = '{0, 1, 2, 7, 23, 40};
+    logic [37:0]       index;
+    logic [63:0]       revoked;
+    logic [63:0]       covered;
+    logic [63:0]       control;
+    logic [LINE_W-1:0] last_line;
+    int                last;
+    int                earlier;
+    int                expected_cleared;
+    int                polls;
+    longint            read_cycle;
+
+    u_l1.fill_mode = 0;
+    u_l1.store_percent = 0;
+    u_l1.evict_percent = 0;
+    wait_tags_quiet(20000);
+    for (int run = 0; run < CLEAR_HOLD_CASES; run++) begin
+      index = 38'(cfg(CFG_SWEEP_START) >> 10) + 38'(2 + run);
+      revoked = revoked_line(index);
+      last = -1;
+      earlier = -1;
+      for (int granule = 0; granule < 64; granule++) begin
+        if (revoked[granule]) begin
+          earlier = last < 0 ? granule : earlier;
+          last = granule;
+        end
+      end
+      if (last < 0 || earlier == last) begin
+        check_fail($sformatf("tag line %h of the sweep range has fewer than two revoked granules", index));
+        continue;
+      end
+
+      // Software writes the tag line back from the L1 before the start
+      for (int offset = 0; offset < 16; offset++) begin
+        u_l1.evict({index, 4'(offset)});
+      end
+      `WAIT_FOR(u_l1.tag_line_absent(index), 4000, "the L1 to write back the tag line to sweep")
+      set_tag_by_store(index, earlier);
+      set_tag_by_store(index, last);
+      `WAIT_FOR(u_l1.tag_line_absent(index), 4000, "the stored lines to leave the L1")
+
+      covered = '1 >> (63 - last);
+      expected_cleared = $countones(truth_line(index) & revoked & covered);
+      last_line = {index, 4'(last >> 2)};
+      u_l1.hold_clear(last_line, 4'b0001 << (last % 4), holds[run]);
+      reg_write(REG_SWEEP_START, {index, 10'd0});
+      reg_write(REG_SWEEP_END, {index, 10'd0} + 48'(16 * (last + 1)));
+      sweep_active = 1;
+      reg_write(REG_SWEEP_CTRL, 64'd1);
+      polls = 0;
+      do begin
+        reg_read(REG_SWEEP_CTRL, control);
+        polls++;
+      end while (control[0] && polls < 4000);
+      read_cycle = cycle;
+
+      // The status read in this cycle was set at the last edge
+      if (control[0]) begin
+        check_fail($sformatf("sweep of tag line %h still busy after %0d reads", index, polls));
+      end else if (u_l1.clear_hold_taken < 0 || u_l1.clear_hold_taken >= read_cycle) begin
+        check_fail($sformatf("SWEEP_CTRL reads busy 0 at cycle %0d before the L1 took the last clear (line %h mask %b, %s, held %0d cycles) (Interface, Requests that meet: completion is reported after the L1 has taken the last clear)",
+                             read_cycle, last_line, 4'b0001 << (last % 4),
+                             u_l1.clear_hold_offered < 0 ? "not yet offered" : $sformatf("offered at cycle %0d", u_l1.clear_hold_offered),
+                             holds[run]));
+      end
+      if (!control[0] && int'(control[63:32]) != expected_cleared) begin
+        check_fail($sformatf("sweep of tag line %h cleared %0d tags, expected %0d", index, control[63:32], expected_cleared));
+      end
+      `WAIT_FOR(u_l1.clear_hold_taken >= 0, holds[run] + 400, "the L1 to take the held clear")
+      $display("note: held clear %0d cycles: offered at cycle %0d, taken at cycle %0d, busy 0 read at cycle %0d",
+               holds[run], u_l1.clear_hold_offered, u_l1.clear_hold_taken, read_cycle);
+      u_l1.release_clear_hold();
+      tag_truth[index] = truth_line(index) & ~(revoked & covered);
+      sweep_active = 0;
+    end
+  endtask
+
   task automatic empty_sweep(logic [63:0] start, logic [63:0] stop);
     logic [63:0] control;
     reg_write(REG_SWEEP_START, start);
@@ -1323,9 +1437,14 @@ module dmmu_tb;
     finish_run();
   endtask
 
-  // Reset of the block alone, twice, with a walk and L2 reads outstanding
+  // Reset of the block alone, twice, with a walk and L2 reads outstanding,
+  // then directed cases of reads, fills and probes across a reset
   task automatic run_reset();
     startup();
+
+    // The L1 and the L2 are not reset with the block
+    u_l1.kept_at_reset = 1;
+    u_fill.kept_at_reset = 1;
     u_walker.delay_min = 150;
     u_walker.delay_max = 200;
     u_l2.delay_min = 150;
@@ -1375,7 +1494,7 @@ module dmmu_tb;
     reset_command = 0;
     step(100);
     reset_command = 1;
-    step(4);
+    step(5);
     truth_from_memory();
     reset_command = 0;
     wait_init();
@@ -1391,7 +1510,517 @@ module dmmu_tb;
     push_cap_pool(caps_workload, 0, cfg_count(CFG_CAPS_WORKLOAD), 200);
     push_pool(ops_flush, 0, cfg_count(CFG_OPS_FLUSH), 200);
     step(600);
+    reset_cases();
     finish_run();
+  endtask
+
+  // ==========================================================================
+  // Probe taken just before March C-
+  // ==========================================================================
+  // A probe-free run measures, from the start, the last cycle in which
+  // l2_prb_ready is high before March C-. Every further run starts from the
+  // same state and offers a probe so that it is taken 1 to 4 cycles before
+  // that fall. The probe-free run is repeated last to show that the drain
+  // took the same time.
+  localparam int PROBE_OWNED_LINES = 3;
+  localparam int PROBE_ACK_LIMIT   = 2000;
+
+  task automatic start_bist(bit from_pin);
+    if (from_pin) begin
+      @(negedge clk);
+      bist_start = 1;
+      @(negedge clk);
+      bist_start = 0;
+    end else begin
+      reg_write(REG_BIST_CTRL, 64'd1);
+    end
+  endtask
+
+  // An empty tag cache, then the same dirty tag lines before every run
+  task automatic own_probe_lines(logic [37:0] first);
+    tc_flush();
+    for (int index = 0; index < PROBE_OWNED_LINES; index++) begin
+      logic [LINE_W-1:0] line;
+      logic [3:0]        tags;
+      line = {first + 38'(index), 4'd3};
+      u_l1.request(line);
+      `WAIT_FOR(u_l1.is_resident(line) && !u_l1.is_pending(line), 4000, "a line of a tag line to own")
+      tags = u_l1.lines[line].tags;
+      u_l1.store(line, 1, !tags[1]);
+      u_l1.evict(line);
+      `WAIT_FOR(!u_l1.write_back_waiting(line), 4000, "the write-back into a tag line to own")
+    end
+    wait_tags_quiet(4000);
+    step(32);
+  endtask
+
+  // One BIST run; offset 0 offers no probe and measures the fall
+  task automatic bist_probe_run(bit from_pin, logic [37:0] first, int offset, longint fall, output longint last_high);
+    longint started;
+    longint planned;
+    bit     running;
+    int     waited;
+
+    own_probe_lines(first);
+    if (offset > 0 && !u_l2.is_owned(first)) begin
+      check_fail($sformatf("tag line %h to probe is not owned before the BIST run", first));
+    end
+    started = cycle;
+    planned = started + fall + 1 - longint'(offset);
+    last_high = -1;
+    running = 0;
+    fork
+      start_bist(from_pin);
+      begin
+        waited = 0;
+        while (!(running && bist_done) && waited < 60000) begin
+          // Offered after the next edge, taken at the edge after it
+          if (offset > 0 && cycle == planned - 1) begin
+            u_l2.probe(first);
+          end
+          @(negedge clk);
+          waited++;
+          running = running || !bist_done;
+          if (l2_prb_ready && !(running && bist_done)) begin
+            last_high = cycle - started;
+          end
+        end
+        if (!(running && bist_done)) begin
+          check_fail("timed out waiting for bist_done in a probe case");
+        end
+      end
+    join
+    if (offset == 0) begin
+      return;
+    end
+
+    if (u_l2.probe_taken_cycle != planned) begin
+      check_fail($sformatf("probe case %0d not set up: probe taken at cycle %0d, planned %0d from the probe-free run",
+                           offset, u_l2.probe_taken_cycle, planned));
+    end
+    waited = 0;
+    while (u_l2.probe_busy() && waited < PROBE_ACK_LIMIT) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (u_l2.probe_busy()) begin
+      check_fail($sformatf("probe of tag line %h taken at cycle %0d, %0d cycle(s) before l2_prb_ready falls for March C- (last high at cycle %0d in the probe-free run), has no probe acknowledgement (kind 3) %0d cycles after bist_done (Interface, Ownership and probes: the block accepts a probe and answers with a probe acknowledgement)",
+                           first, u_l2.probe_taken_cycle, offset, started + fall, PROBE_ACK_LIMIT));
+      u_l2.abandon_probe();
+    end else begin
+      $display("note: probe taken at cycle %0d, %0d cycle(s) before l2_prb_ready falls for March C-, answered at cycle %0d",
+               u_l2.probe_taken_cycle, offset, u_l2.probe_ack_cycle);
+    end
+  endtask
+
+  task automatic bist_probe_before_march(bit from_pin);
+    logic [37:0] first;
+    longint      fall;
+    longint      fall_again;
+    longint      unused;
+    int          ready_percent;
+    int          delay_min;
+    int          delay_max;
+    int          upd_ready_percent;
+
+    // No traffic, and the L2 and the L1 answer in fixed times
+    u_l1.fill_mode = 0;
+    u_l1.store_percent = 0;
+    u_l1.evict_percent = 0;
+    u_l2.probe_percent = 0;
+    u_l2.probe_on_grant_percent = 0;
+    drain(20000);
+    wait_tags_quiet(20000);
+    u_l1.evict_all();
+    wait_tags_quiet(20000);
+    `WAIT_FOR(!u_l2.probe_busy(), 2000, "probes to finish before the probe cases")
+    ready_percent = u_l2.ready_percent;
+    delay_min = u_l2.delay_min;
+    delay_max = u_l2.delay_max;
+    upd_ready_percent = u_l1.upd_ready_percent;
+    u_l2.ready_percent = 100;
+    u_l2.delay_min = 8;
+    u_l2.delay_max = 8;
+    u_l1.upd_ready_percent = 100;
+
+    first = 38'(cfg(CFG_FILL_TAGS_BASE) >> 10) + 38'h40;
+    bist_probe_run(from_pin, first, 0, 0, fall);
+    if (fall < 0) begin
+      check_fail("l2_prb_ready never high during the probe-free BIST run");
+    end
+    $display("note: l2_prb_ready last high %0d cycles after the BIST start", fall);
+    for (int offset = 1; offset <= 4; offset++) begin
+      bist_probe_run(from_pin, first, offset, fall, unused);
+    end
+    bist_probe_run(from_pin, first, 0, 0, fall_again);
+    if (fall_again != fall) begin
+      check_fail($sformatf("probe-free BIST run repeated: l2_prb_ready last high after %0d cycles, first %0d", fall_again, fall));
+    end
+
+    u_l2.ready_percent = ready_percent;
+    u_l2.delay_min = delay_min;
+    u_l2.delay_max = delay_max;
+    u_l1.upd_ready_percent = upd_ready_percent;
+  endtask
+
+  // ==========================================================================
+  // Reset of the block alone: tag-line reads, fills and probes across it
+  // ==========================================================================
+  // The L2 and the L1 are not reset with the block. Each case below holds a
+  // transfer of theirs across the reset and checks its outcome after the
+  // walk. The tag lines are clean, so the tags in memory are the truth.
+  logic [37:0] fresh_tag_line;
+
+  function automatic logic [37:0] next_tag_line();
+    fresh_tag_line = fresh_tag_line + 38'd1;
+    return fresh_tag_line;
+  endfunction
+
+  // Reset for 'length' cycles from the next edge. TAG_BASE is written again
+  // during the walk, before a tag-line request or probe answer can leave.
+  task automatic block_reset(int length);
+    reset_command = 1;
+    step(length);
+    truth_from_memory();
+    reset_command = 0;
+    reg_write(REG_TAG_BASE, cfg(CFG_TAG_BASE));
+    wait_init();
+    configure();
+  endtask
+
+  // Each line whose fill-tag message said pending gets an update with the
+  // tags of memory (Interface, Tag lanes; Specification, Reset and
+  // initialization). A line that gets none is given up after the check.
+  task automatic expect_updates(ref logic [LINE_W-1:0] waiting [$], input longint since, input int limit,
+                                input string setting);
+    int waited;
+    int missing;
+    waited = 0;
+    do begin
+      missing = 0;
+      foreach (waiting[index]) begin
+        if (!u_l1.updated_since(waiting[index], since)) begin
+          missing++;
+        end
+      end
+      if (missing > 0) begin
+        step(1);
+        waited++;
+      end
+    end while (missing > 0 && waited < limit);
+    foreach (waiting[index]) begin
+      logic [LINE_W-1:0] line;
+      line = waiting[index];
+      if (!u_l1.updated_since(line, since)) begin
+        check_fail($sformatf("Interface, Tag lanes: line %h, reported pending, got no update in the reset, the walk and %0d cycles after the configuration (%s)",
+                             line, limit, setting));
+        u_l1.abandon(line);
+      end else if (u_l1.last_update_tags[line] != truth_tags(line)) begin
+        check_fail($sformatf("Specification, Reset and initialization: update of line %h carried tags %b, the tag table in memory holds %b (%s)",
+                             line, u_l1.last_update_tags[line], truth_tags(line), setting));
+      end
+    end
+  endtask
+
+  // Lines of the case leave the L1, clean, and the block goes quiet
+  task automatic release_lines(logic [LINE_W-1:0] used [$]);
+    foreach (used[index]) begin
+      if (u_l1.is_requested(used[index])) begin
+        u_l1.abandon(used[index]);
+      end
+      if (u_l1.is_resident(used[index]) && !u_l1.is_pending(used[index])) begin
+        u_l1.evict(used[index]);
+      end
+    end
+    u_l1.unpin_all();
+    wait_tags_quiet(4000);
+    `WAIT_FOR(u_l2.outstanding() == 0, 4000, "L2 reads to finish after a reset case")
+  endtask
+
+  // A tag-line read outstanding at the reset is answered after the walk,
+  // while a new read of another tag line, with the same id, waits in the
+  // block for l2_idle. The old fill must be dropped (Specification, L2 port;
+  // Interface, Requests that meet), so the new line's update follows the
+  // L2's answer to the new read and carries that tag line's tags.
+  task automatic reset_stale_fill();
+    for (int length = 8; length <= 12; length++) begin
+      logic [37:0]          old_tag_line;
+      logic [37:0]          new_tag_line;
+      logic [LINE_W-1:0]    old_line;
+      logic [LINE_W-1:0]    new_line;
+      logic [GRANULE_W-1:0] new_beat;
+      logic [LINE_W-1:0]    waiting [$];
+      longint               released;
+      longint               walk_done;
+      int                   waited;
+      string                setting;
+
+      old_tag_line = next_tag_line();
+      new_tag_line = next_tag_line();
+      old_line = {old_tag_line, 4'd5};
+      new_line = {new_tag_line, 4'd9};
+      new_beat = u_l2.line_beat(new_tag_line);
+      setting = $sformatf("stale fill, reset %0d cycles", length);
+
+      // The old read, first in an empty tracker, held at the L2
+      u_l2.slow_beat = u_l2.line_beat(old_tag_line);
+      u_l2.slow_delay = 100000;
+      u_l2.slow_taken = 0;
+      u_l1.request(old_line);
+      `WAIT_FOR(u_l2.slow_taken > 0 && u_l1.is_pending(old_line), 2000, "the tag-line read before the reset")
+      u_l2.slow_delay = 0;
+      u_l2.hold_stale = 1;
+      block_reset(length);
+      walk_done = cycle;
+
+      // The new read waits in the block, since l2_idle is low
+      u_l1.request(new_line);
+      `WAIT_FOR(u_l1.is_resident(new_line), 2000, "the new line's fill-tag message")
+      step(8);
+      $display("note: %s: old read id %h, new line pending %0d, new tag line read at the L2 %0d, stale answers held %0d",
+               setting, u_l2.slow_id, u_l1.is_pending(new_line), u_l2.reads_at(new_beat), u_l2.stale_outstanding());
+      released = cycle;
+      u_l2.release_stale();
+
+      // The new line's update follows the L2's answer to its own read
+      waited = 0;
+      while (u_l1.is_pending(new_line) && waited < 2000) begin
+        step(1);
+        waited++;
+        if (!u_l1.is_pending(new_line) && u_l2.fresh_fills_at(new_beat) == 0) begin
+          check_fail($sformatf("Specification, L2 port: update of line %h left before the L2 answered the read of its tag line, so a fill of a read from before the reset was taken (%s)",
+                               new_line, setting));
+        end
+      end
+      if (u_l1.updated_since(new_line, released) && u_l1.last_update_tags[new_line] != truth_tags(new_line)) begin
+        check_fail($sformatf("Interface, Requests that meet, reset of the block alone: update of line %h carried tags %b, its tag line holds %b; an old response was not dropped (%s)",
+                             new_line, u_l1.last_update_tags[new_line], truth_tags(new_line), setting));
+      end
+
+      // The line pending before the reset is updated too
+      u_l1.pending_lines(waiting);
+      expect_updates(waiting, reset_act_cycle, 2000, setting);
+      release_lines({old_line, new_line});
+    end
+    u_l2.slow_beat = '0;
+    u_l2.hold_stale = 0;
+  endtask
+
+  // Fills at full rate into the reset: line A on fbi in cycle n - 1, B in
+  // cycle n, rst_n low from cycle n + 1. B leaves on fbo in cycle n + 2 and
+  // A and B get their fill-tag messages the cycle after they leave (fill
+  // driver and L1 model). Earlier lines pending on a tag line whose read is
+  // outstanding at the reset, a line whose update waits on the lane, and A
+  // or B if pending, get their updates.
+  task automatic reset_fill_drain();
+    for (int length = 8; length <= 12; length++) begin
+      logic [37:0]       present_tag_line;
+      logic [37:0]       pending_tag_line;
+      logic [LINE_W-1:0] queued_line;
+      int                upd_ready_percent;
+      logic [LINE_W-1:0] line_a;
+      logic [LINE_W-1:0] line_b;
+      logic [LINE_W-1:0] waiting [$];
+      logic              previous_valid;
+      logic [LINE_W-1:0] previous_line;
+      bit                back_to_back;
+      longint            sent_cycle;
+      longint            walk_done;
+      int                reads_at_reset;
+      string             setting;
+
+      if (length % 2 == 0) begin
+        setting = $sformatf("fills into the reset, reset %0d cycles, A a hit", length);
+      end else begin
+        setting = $sformatf("fills into the reset, reset %0d cycles, A a miss", length);
+      end
+
+      // A's tag line present in even rounds
+      u_l2.delay_min = 4;
+      u_l2.delay_max = 24;
+      present_tag_line = next_tag_line();
+      u_l1.request({present_tag_line, 4'd0});
+      `WAIT_FOR(u_l1.is_resident({present_tag_line, 4'd0}) && !u_l1.is_pending({present_tag_line, 4'd0}), 2000,
+                "the line of A's tag line")
+
+      // A line whose update waits on the lane until after the reset
+      upd_ready_percent = u_l1.upd_ready_percent;
+      u_l1.upd_ready_percent = 0;
+      queued_line = {next_tag_line(), 4'd7};
+      u_l1.request(queued_line);
+      `WAIT_FOR(l1t_upd_valid && l1t_upd_line == queued_line, 2000, "an update held on the lane")
+
+      // Two lines pending on one tag line, whose read outlasts the reset
+      u_l2.delay_min = 300;
+      u_l2.delay_max = 400;
+      pending_tag_line = next_tag_line();
+      u_l1.request({pending_tag_line, 4'd1});
+      u_l1.request({pending_tag_line, 4'd2});
+      `WAIT_FOR(u_l1.is_pending({pending_tag_line, 4'd1}) && u_l1.is_pending({pending_tag_line, 4'd2}), 2000,
+                "the two pending lines")
+      u_l2.delay_min = 4;
+      u_l2.delay_max = 24;
+
+      // A and B back to back, then the reset
+      line_a = length % 2 == 0 ? {present_tag_line, 4'd3} : {next_tag_line(), 4'd3};
+      line_b = {next_tag_line(), 4'd4};
+      u_l1.request(line_a);
+      u_l1.request(line_b);
+      previous_valid = 0;
+      previous_line = '0;
+      back_to_back = 0;
+      for (int waited = 0; waited < 64; waited++) begin
+        @(negedge clk);
+        if (fbi_valid && fbi_data[553:512] == line_b) begin
+          back_to_back = previous_valid && previous_line == line_a;
+          break;
+        end
+        previous_valid = fbi_valid;
+        previous_line = fbi_data[553:512];
+      end
+      sent_cycle = cycle;
+      if (!back_to_back) begin
+        check_fail($sformatf("bench: lines %h and %h not sent back to back on fbi (%s)", line_a, line_b, setting));
+      end
+      reads_at_reset = u_l2.outstanding();
+      block_reset(length);
+      walk_done = cycle;
+      u_l1.upd_ready_percent = upd_ready_percent;
+      if (reset_act_cycle != sent_cycle + 1) begin
+        check_fail($sformatf("bench: reset acted at cycle %0d, expected %0d (%s)", reset_act_cycle, sent_cycle + 1, setting));
+      end
+      $display("note: %s: B on fbi at cycle %0d, reset acted at %0d, L2 reads outstanding at the reset %0d",
+               setting, sent_cycle, reset_act_cycle, reads_at_reset);
+
+      // Every pending line gets its update
+      u_l1.pending_lines(waiting);
+      expect_updates(waiting, reset_act_cycle, 2000, setting);
+      release_lines({{present_tag_line, 4'd0}, {pending_tag_line, 4'd1}, {pending_tag_line, 4'd2}, queued_line, line_a, line_b});
+    end
+  endtask
+
+  // A probe taken 0 to 6 edges before the reset acts, with resets of 8 to
+  // 12 cycles, is acknowledged after the walk (Interface, Ownership and
+  // probes). The cache was discarded, so the acknowledgement is empty. Even
+  // rounds probe a tag line that the block holds, odd rounds one that it
+  // held before the last reset and that the L2 still counts as its own.
+  task automatic reset_probe_sweep();
+    localparam int ACK_LIMIT = 1000;
+    logic [37:0] spare;
+    int          round;
+    int          answered;
+    longint      first_ack;
+    longint      last_ack;
+    bit          timed;
+    u_l2.keep_probe_at_reset = 1;
+    u_l2.ready_percent = 100;
+    u_l2.delay_min = 4;
+    u_l2.delay_max = 24;
+    round = 0;
+    answered = 0;
+    spare = '0;
+    first_ack = 0;
+    last_ack = 0;
+    timed = 0;
+    // The first round takes the probe 16 edges ahead, so it is answered before the reset
+    for (int lead = -1; lead <= 6; lead++) begin
+      for (int length = 8; length <= (lead < 0 ? 8 : 12); length++) begin
+        logic [37:0] held;
+        logic [37:0] next_spare;
+        logic [37:0] target;
+        int          waited;
+        string       setting;
+
+        setting = $sformatf("probe taken %0d edges before the reset acts, reset %0d cycles", lead < 0 ? 16 : lead, length);
+        held = next_tag_line();
+        next_spare = next_tag_line();
+        u_l1.request({held, 4'd6});
+        u_l1.request({next_spare, 4'd6});
+        `WAIT_FOR(u_l1.is_resident({held, 4'd6}) && !u_l1.is_pending({held, 4'd6}) &&
+                  u_l1.is_resident({next_spare, 4'd6}) && !u_l1.is_pending({next_spare, 4'd6}), 2000,
+                  "the tag lines of a probe round")
+        release_lines({{held, 4'd6}, {next_spare, 4'd6}});
+        target = round % 2 == 0 ? held : spare;
+        spare = next_spare;
+        round++;
+        `WAIT_FOR(l2_prb_ready && l2_idle && !u_l2.probe_busy(), 200, "the block idle before a probe")
+
+        // The probe is offered at the next edge and taken at the one after
+        u_l2.probe(target);
+        step(lead < 0 ? 16 : lead);
+        block_reset(length);
+        waited = 0;
+        while (u_l2.probe_busy() && waited < ACK_LIMIT) begin
+          step(1);
+          waited++;
+        end
+        if (reset_act_cycle - u_l2.probe_taken_cycle != longint'(lead < 0 ? 16 : lead)) begin
+          check_fail($sformatf("bench: probe taken at cycle %0d, reset acted at %0d (%s)", u_l2.probe_taken_cycle,
+                               reset_act_cycle, setting));
+        end
+        if (u_l2.probe_busy()) begin
+          check_fail($sformatf("Interface, Ownership and probes: probe of tag line %h taken at cycle %0d not acknowledged %0d cycles after the reset acted, the walk included (%s)",
+                               target, u_l2.probe_taken_cycle, cycle - reset_act_cycle, setting));
+          u_l2.abandon_probe();
+        end else begin
+          answered++;
+          if (lead >= 0 && (!timed || u_l2.probe_ack_cycle - reset_act_cycle < first_ack)) begin
+            first_ack = u_l2.probe_ack_cycle - reset_act_cycle;
+          end
+          if (lead >= 0 && (!timed || u_l2.probe_ack_cycle - reset_act_cycle > last_ack)) begin
+            last_ack = u_l2.probe_ack_cycle - reset_act_cycle;
+          end
+          timed = timed || lead >= 0;
+          if (u_l2.probe_ack_mask != 16'h0000) begin
+            check_fail($sformatf("Interface, Ownership and probes: acknowledgement of clean tag line %h carries mask %h, expected empty (%s)",
+                                 target, u_l2.probe_ack_mask, setting));
+          end
+        end
+      end
+    end
+    $display("note: probes across a reset: %0d of %0d acknowledged, those taken 0 to 6 edges ahead %0d to %0d cycles after the reset acted",
+             answered, round, first_ack, last_ack);
+    u_l2.keep_probe_at_reset = 0;
+  endtask
+
+  // Lines still pending from the resets in traffic are reported and given up
+  task automatic settle_pending(int limit);
+    logic [LINE_W-1:0] waiting [$];
+    int                waited;
+    waited = 0;
+    while (!u_l1.tags_quiet() && waited < limit) begin
+      step(1);
+      waited++;
+    end
+    u_l1.pending_lines(waiting);
+    foreach (waiting[index]) begin
+      check_fail($sformatf("Interface, Tag lanes: line %h, reported pending at cycle %0d, got no update by cycle %0d",
+                           waiting[index], u_l1.last_report.exists(waiting[index]) ? u_l1.last_report[waiting[index]] : -1,
+                           cycle));
+      u_l1.abandon(waiting[index]);
+    end
+  endtask
+
+  task automatic reset_cases();
+    // Quiet, with memory holding the truth of every tag line
+    u_l1.fill_mode = 0;
+    u_l1.store_percent = 0;
+    u_l1.evict_percent = 0;
+    drain(20000);
+    settle_pending(8000);
+    wait_tags_quiet(20000);
+    u_l1.evict_all();
+    wait_tags_quiet(20000);
+    tc_flush();
+    `WAIT_FOR(u_l2.outstanding() == 0, 4000, "L2 reads to finish before the reset cases")
+    u_l2.ready_percent = 100;
+    u_l2.delay_min = 4;
+    u_l2.delay_max = 24;
+    fresh_tag_line = 38'(cfg(CFG_FILL_TAGS_BASE) >> 10) + 38'h400;
+
+    reset_stale_fill();
+    reset_fill_drain();
+    reset_probe_sweep();
   endtask
 
   // BIST in mid-traffic, then a revoked load and a translated operation
@@ -1477,6 +2106,7 @@ module dmmu_tb;
     push_cap_pool(caps_workload, 0, cfg_count(CFG_CAPS_WORKLOAD), 100);
     push_pool(ops_flush, 0, cfg_count(CFG_OPS_FLUSH), 100);
     step(300);
+    bist_probe_before_march(from_pin);
     finish_run();
     $display("FIGURE bist_cycles %0d", figure_bist_cycles);
   endtask

@@ -26,6 +26,10 @@ module dmmu_tb_fill_driver
   int hold_cycles;
   bit trace;
 
+  // The L2 is not reset with the block: while set, the bus is judged and the
+  // queued lines are kept through a reset of the block
+  bit kept_at_reset;
+
   logic [LINE_W-1:0] lines [$];
   int                hold_run;
 
@@ -45,6 +49,7 @@ module dmmu_tb_fill_driver
     sent = 0;
     hold_cycles = 0;
     hold_run = 0;
+    kept_at_reset = 0;
     fbi_valid = 0;
     fbi_data = '0;
     sent_valid[0] = 0;
@@ -57,6 +62,12 @@ module dmmu_tb_fill_driver
     bit send;
 
     // Fill bus out: both stages pass every bit of the beat
+    if (!rst_n && kept_at_reset && fbo_valid != sent_valid[1]) begin
+      check_fail($sformatf("Interface, Fill bus: fbo_valid %0d during reset, expected %0d, the fbi_valid of two cycles before (the bus has no stall)",
+                           fbo_valid, sent_valid[1]));
+    end else if (!rst_n && kept_at_reset && fbo_valid && fbo_data != sent_data[1]) begin
+      check_fail("Interface, Fill bus: fbo_data during reset differs from the fbi beat of two cycles before");
+    end
     if (rst_n && fbo_valid != sent_valid[1]) begin
       check_fail($sformatf("fbo_valid %0d, expected %0d two cycles after fbi", fbo_valid, sent_valid[1]));
     end else if (rst_n && fbo_valid && fbo_data != sent_data[1]) begin
@@ -66,7 +77,7 @@ module dmmu_tb_fill_driver
       check_fail("in test mode, fbo_data differs from fbi_data of two cycles before");
     end
 
-    if (!rst_n) begin
+    if (!rst_n && !kept_at_reset) begin
       lines.delete();
       sent_valid[0] = 0;
       sent_valid[1] = 0;
@@ -81,7 +92,7 @@ module dmmu_tb_fill_driver
       sent_test[0] = test_mode;
     end
 
-    if (rst_n && line_request_valid) begin
+    if ((rst_n || kept_at_reset) && line_request_valid) begin
       lines.push_back(line_request);
     end
 

@@ -84,6 +84,11 @@ module dmmu_tb_l1
   bit          write_back_enabled;
   int          upd_ready_percent;
 
+  // The L1 is not reset with the block: while set, it keeps its lines,
+  // requests and pending reports through a reset of the block, and judges
+  // the fill-tag lane during the reset too
+  bit          kept_at_reset;
+
   // Event trace on +trace
   bit trace;
 
@@ -119,6 +124,7 @@ module dmmu_tb_l1
   longint            last_update [logic [LINE_W-1:0]];
   longint            last_write_back [logic [LINE_W-1:0]];
   longint            pending_since [logic [LINE_W-1:0]];
+  logic [3:0]        last_update_tags [logic [LINE_W-1:0]];
 
   // Capability-load sources
   logic [CLD_ID_W-1:0] cld_next_id [2];
@@ -166,6 +172,37 @@ module dmmu_tb_l1
 
   function automatic bit write_back_waiting(logic [LINE_W-1:0] line);
     return wb_waiting.exists(line);
+  endfunction
+
+  function automatic bit updated_since(logic [LINE_W-1:0] line, longint since);
+    return last_update.exists(line) && last_update[line] >= since;
+  endfunction
+
+  // Lines whose fill-tag message said pending and that wait for their update
+  function automatic void pending_lines(ref logic [LINE_W-1:0] found [$]);
+    found.delete();
+    foreach (lines[line]) begin
+      if (lines[line].pending) begin
+        found.push_back(line);
+      end
+    end
+  endfunction
+
+  // A line that the block failed to deliver or to update is given up, so
+  // that one missed check does not hold up the rest of the run
+  function automatic void abandon(logic [LINE_W-1:0] line);
+    int position [$];
+    if (lines.exists(line) && lines[line].pending) begin
+      lines.delete(line);
+      position = resident.find_first_index(item) with (item == line);
+      if (position.size() > 0) begin
+        resident.delete(position[0]);
+      end
+    end
+    requested.delete(line);
+    pending_records.delete(line);
+    last_report.delete(line);
+    pending_since.delete(line);
   endfunction
 
   function automatic int resident_count();
@@ -346,6 +383,7 @@ module dmmu_tb_l1
     end else begin
       pending_records[line] = pending_records[line] - 1;
       last_update[line] = cycle;
+      last_update_tags[line] = tags;
     end
     if (lines.exists(line) && lines[line].pending) begin
       line_state_t state;
@@ -404,6 +442,7 @@ module dmmu_tb_l1
     fbo_seen = 0;
     upd_held = 0;
     wb_offered = 0;
+    kept_at_reset = 0;
     cld0_valid = 0;
     cld1_valid = 0;
     cld0_id = '0;
@@ -481,7 +520,7 @@ module dmmu_tb_l1
       wb_stall_cycles <= wb_stall_cycles + 1;
     end
 
-    if (!rst_n) begin
+    if (!rst_n && !kept_at_reset) begin
       // The tag cache forgets its pending lookups; the L1 drops those lines
       automatic logic [LINE_W-1:0] stale [$];
       foreach (lines[line]) begin
@@ -509,7 +548,8 @@ module dmmu_tb_l1
     end else begin
       // Fill-tag lane: one message the cycle after each line leaves on fbo
       if (fbo_seen && !l1t_fill_valid) begin
-        check_fail($sformatf("no fill-tag message the cycle after line %h left on fbo", fbo_seen_line));
+        check_fail($sformatf("no fill-tag message the cycle after line %h left on fbo%s", fbo_seen_line,
+                             rst_n ? "" : " (Interface, Tag lanes, during reset)"));
       end else if (!fbo_seen && l1t_fill_valid) begin
         check_fail($sformatf("fill-tag message for line %h without a line on fbo", l1t_fill_line));
       end else if (fbo_seen && l1t_fill_line != fbo_seen_line) begin
@@ -536,7 +576,8 @@ module dmmu_tb_l1
       // Update lane: valid/ready, held stable until taken
       if (upd_held && (!l1t_upd_valid || l1t_upd_line != upd_held_line || l1t_upd_tags != upd_held_tags ||
                        l1t_upd_clear != upd_held_clear)) begin
-        check_fail("l1t_upd withdrawn or changed before it was accepted");
+        check_fail($sformatf("l1t_upd withdrawn or changed before it was accepted%s",
+                             rst_n ? "" : " (Interface, Conventions: valid held until the transfer, during reset)"));
       end
       upd_held = l1t_upd_valid && !l1t_upd_ready;
       upd_held_line = l1t_upd_line;
@@ -558,7 +599,7 @@ module dmmu_tb_l1
           apply_update(l1t_upd_line, l1t_upd_tags);
         end
       end
-      l1t_upd_ready <= int'($urandom_range(99)) < upd_ready_percent;
+      l1t_upd_ready <= clear_hold_ready(int'($urandom_range(99)) < upd_ready_percent);
 
       // Pending lines must get their update
       foreach (pending_since[line]) begin
@@ -637,5 +678,69 @@ module dmmu_tb_l1
       end
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Held clear
+  // --------------------------------------------------------------------------
+  // One clear, named by its line and a tag of its mask, waits on the update
+  // lane for clear_hold_cycles cycles from its first offer. While armed,
+  // every other message is taken in the cycle after it is offered, and with
+  // clear_hold_cycles 0 every message is taken at once. Off while
+  // clear_hold_cycles is negative, so that the random draw alone decides.
+  int                clear_hold_cycles;
+  logic [LINE_W-1:0] clear_hold_line;
+  logic [3:0]        clear_hold_mask;
+  int                clear_hold_waited;
+  longint            clear_hold_offered;
+  longint            clear_hold_taken;
+
+  initial begin
+    clear_hold_cycles = -1;
+    clear_hold_line = '0;
+    clear_hold_mask = '0;
+    clear_hold_waited = 0;
+    clear_hold_offered = -1;
+    clear_hold_taken = -1;
+  end
+
+  task automatic hold_clear(logic [LINE_W-1:0] line, logic [3:0] mask, int cycles);
+    clear_hold_line = line;
+    clear_hold_mask = mask;
+    clear_hold_waited = 0;
+    clear_hold_offered = -1;
+    clear_hold_taken = -1;
+    clear_hold_cycles = cycles;
+  endtask
+
+  function automatic void release_clear_hold();
+    clear_hold_cycles = -1;
+  endfunction
+
+  // Next l1t_upd_ready, from the state of the lane at this edge
+  function automatic bit clear_hold_ready(bit drawn);
+    bit target;
+    if (clear_hold_cycles < 0) begin
+      return drawn;
+    end
+    target = l1t_upd_valid && l1t_upd_clear && (l1t_upd_line == clear_hold_line) &&
+             ((l1t_upd_tags & clear_hold_mask) != 4'b0000);
+    if (target && clear_hold_offered < 0) begin
+      clear_hold_offered = cycle;
+    end
+    if (target && l1t_upd_ready) begin
+      clear_hold_taken = cycle;
+    end
+    if (clear_hold_cycles == 0) begin
+      return 1'b1;
+    end
+    if (!l1t_upd_valid || l1t_upd_ready) begin
+      return 1'b0;
+    end
+    if (!target) begin
+      return 1'b1;
+    end
+    clear_hold_waited++;
+    return clear_hold_waited >= clear_hold_cycles;
+  endfunction
 
 endmodule

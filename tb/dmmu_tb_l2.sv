@@ -54,6 +54,21 @@ module dmmu_tb_l2
   logic [GRANULE_W-1:0] slow_beat;
   int                   slow_delay;
   int                   slow_taken;
+  logic [L2_ID_W-1:0]   slow_id;
+
+  // Block reset: stale answers wait while hold_stale is set, and a probe
+  // stays taken or offered across the reset while keep_probe_at_reset is set
+  bit hold_stale;
+  bit keep_probe_at_reset;
+
+  // Per beat, since the last reset: reads received and answers delivered
+  int reads_of [logic [GRANULE_W-1:0]];
+  int fresh_fills_of [logic [GRANULE_W-1:0]];
+
+  // Last probe taken and last acknowledgement received
+  longint      probe_taken_cycle;
+  longint      probe_ack_cycle;
+  logic [15:0] probe_ack_mask;
 
   response_t   responses [$];
   bit          id_outstanding [1 << L2_ID_W];
@@ -92,6 +107,41 @@ module dmmu_tb_l2
 
   function automatic int outstanding();
     return responses.size() + (presenting ? 1 : 0);
+  endfunction
+
+  function automatic int reads_at(logic [GRANULE_W-1:0] address);
+    return reads_of.exists(address) ? reads_of[address] : 0;
+  endfunction
+
+  function automatic int fresh_fills_at(logic [GRANULE_W-1:0] address);
+    return fresh_fills_of.exists(address) ? fresh_fills_of[address] : 0;
+  endfunction
+
+  function automatic int stale_outstanding();
+    int count;
+    count = presenting && presented.stale ? 1 : 0;
+    foreach (responses[index]) begin
+      if (responses[index].stale) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Stale answers held by hold_stale are due at once
+  function automatic void release_stale();
+    foreach (responses[index]) begin
+      if (responses[index].stale) begin
+        responses[index].due = cycle;
+      end
+    end
+    hold_stale = 0;
+  endfunction
+
+  // A probe that the block never acknowledged is given up, so that the next one can be sent
+  function automatic void abandon_probe();
+    probe_state = 0;
+    probe_queue.delete();
   endfunction
 
   function automatic bit slow_outstanding();
@@ -176,6 +226,12 @@ module dmmu_tb_l2
     slow_beat = '0;
     slow_delay = 0;
     slow_taken = 0;
+    slow_id = '0;
+    hold_stale = 0;
+    keep_probe_at_reset = 0;
+    probe_taken_cycle = -1;
+    probe_ack_cycle = -1;
+    probe_ack_mask = '0;
     probe_state = 0;
     in_reset = 0;
     seen_idle = 0;
@@ -218,6 +274,7 @@ module dmmu_tb_l2
           read_owns <= read_owns + 1;
         end
         id_outstanding[l2_req_id] = 1;
+        reads_of[l2_req_addr] = reads_at(l2_req_addr) + 1;
         response.id = l2_req_id;
         response.address = l2_req_addr;
         response.data = read_beat(l2_req_addr);
@@ -225,6 +282,7 @@ module dmmu_tb_l2
         if (slow_delay > 0 && l2_req_kind == L2_READ_OWN && l2_req_addr == slow_beat) begin
           response.due = cycle + longint'(slow_delay);
           slow_taken++;
+          slow_id = l2_req_id;
         end
         response.stale = 0;
         response.own = l2_req_kind == L2_READ_OWN && in_tag_table(l2_req_addr);
@@ -270,6 +328,8 @@ module dmmu_tb_l2
           end
           owned.delete(probe_index);
           probe_state = 0;
+          probe_ack_cycle = cycle;
+          probe_ack_mask = l2_req_mask;
         end
       end
     endcase
@@ -284,15 +344,26 @@ module dmmu_tb_l2
       if (presenting) begin
         presented.stale = 1;
       end
-      if (probe_state != 0) begin
-        probe_state = 0;
+      if (keep_probe_at_reset) begin
+        // The L2 is not reset with the block. A probe taken at the edge at
+        // which the reset acts stays taken, and an offered probe stays offered.
+        if (probe_state == 1 && l2_prb_valid && l2_prb_ready) begin
+          probe_state = 2;
+          probe_taken_cycle = cycle;
+        end
+      end else begin
+        if (probe_state != 0) begin
+          probe_state = 0;
+        end
+        probe_queue.delete();
       end
-      probe_queue.delete();
+      reads_of.delete();
+      fresh_fills_of.delete();
       in_reset <= 1'b1;
       seen_idle <= 1'b0;
       held <= 1'b0;
       l2_req_ready <= 1'b0;
-      l2_prb_valid <= 1'b0;
+      l2_prb_valid <= keep_probe_at_reset && probe_state == 1;
       l2_fill_valid <= 1'b0;
     end else begin
       in_reset <= 1'b0;
@@ -325,6 +396,9 @@ module dmmu_tb_l2
                    presented.data, presented.stale ? " stale" : "");
         end
         id_outstanding[presented.id] = 0;
+        if (!presented.stale) begin
+          fresh_fills_of[presented.address] = fresh_fills_at(presented.address) + 1;
+        end
         if (presented.stale) begin
           stale_sent <= stale_sent + 1;
         end else if (presented.own) begin
@@ -344,7 +418,8 @@ module dmmu_tb_l2
       if (!presenting) begin
         automatic int candidates [$];
         foreach (responses[index]) begin
-          if (responses[index].due <= cycle && !probe_pending_on(responses[index].address)) begin
+          if (responses[index].due <= cycle && !probe_pending_on(responses[index].address) &&
+              !(hold_stale && responses[index].stale)) begin
             candidates.push_back(index);
           end
         end
@@ -367,6 +442,7 @@ module dmmu_tb_l2
       // Probes of tag lines that this block owns
       if (probe_state == 1 && l2_prb_valid && l2_prb_ready) begin
         probe_state = 2;
+        probe_taken_cycle = cycle;
       end
       if (probe_state == 0) begin
         if (probe_queue.size() == 0 && probe_percent > 0 && int'($urandom_range(999)) < probe_percent && owned.size() > 0) begin

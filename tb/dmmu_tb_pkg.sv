@@ -105,7 +105,7 @@ package dmmu_tb_pkg;
 
   function automatic void check_fail(string what);
     error_count++;
-    if (error_count <= 40) begin
+    if (error_count <= 100) begin
       $display("CHECK FAILED cycle %0d: %s", cycle, what);
     end
   endfunction

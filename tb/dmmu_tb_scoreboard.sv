@@ -123,6 +123,10 @@ module dmmu_tb_scoreboard
   bit     reg_req_seen;
   bit     reg_ack_seen;
 
+  // Fill bus of the last two edges, for the lines that drain into a reset
+  logic [1:0] fbi_history;
+  logic       fbo_last;
+
   function automatic bit drained();
     return op_queue[0].size() == 0 && op_queue[1].size() == 0 && cap_queue[0].size() == 0 && cap_queue[1].size() == 0;
   endfunction
@@ -161,6 +165,8 @@ module dmmu_tb_scoreboard
     hold_history = '0;
     reg_req_seen = 0;
     reg_ack_seen = 0;
+    fbi_history = '0;
+    fbo_last = 0;
   end
 
   // --------------------------------------------------------------------------
@@ -268,8 +274,14 @@ module dmmu_tb_scoreboard
     bit readies;
     bit valids;
     readies = agu0_ready || agu1_ready || cld0_ready || cld1_ready || l1t_wb_ready || l2_fill_ready || l2_prb_ready;
-    valids = l1a0_valid || l1a1_valid || res0_valid || res1_valid || l1t_fill_valid || l1t_upd_valid ||
-             l2_req_valid || ptw_req_valid || fbo_valid;
+
+    // A line sent on fbi before the reset leaves on fbo two cycles later,
+    // and its fill-tag message one cycle after that (Interface, Fill bus
+    // and Tag lanes), so these two may be high in the first cycles of a
+    // reset. Updates queued before a reset still leave, and the L1 model
+    // judges each of them.
+    valids = l1a0_valid || l1a1_valid || res0_valid || res1_valid || l2_req_valid || ptw_req_valid ||
+             (fbo_valid && !fbi_history[1]) || (l1t_fill_valid && !fbo_last);
 
     // Reset and initialization: no ready, no transfer, the fill bus held
     if (!rst_n) begin
@@ -277,7 +289,9 @@ module dmmu_tb_scoreboard
         check_fail("a ready output is high during reset");
       end
       if (reset_acted && valids) begin
-        check_fail("a valid output is high during reset");
+        check_fail($sformatf("a valid output is high during reset: l1a %b res %b l1t_fill %b l2_req %b ptw_req %b fbo %b",
+                             {l1a1_valid, l1a0_valid}, {res1_valid, res0_valid}, l1t_fill_valid, l2_req_valid,
+                             ptw_req_valid, fbo_valid));
       end
       if (reset_acted && !l2_fill_hold) begin
         check_fail("l2_fill_hold low during reset");
@@ -383,6 +397,8 @@ module dmmu_tb_scoreboard
     end
     reg_req_seen <= reg_req;
     reg_ack_seen <= reg_ack;
+    fbi_history <= {fbi_history[0], fbi_valid};
+    fbo_last <= fbo_valid;
   end
 
 endmodule

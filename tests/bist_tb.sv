@@ -17,7 +17,7 @@ module bist_tb;
 
   localparam int CYCLE_LIMIT  = 50000;
   localparam int WAIT_LIMIT   = 60000;
-  localparam int RESET_CYCLES = 8;
+  localparam int RESET_CYCLES = 20;
 
   // ==========================================================================
   // Clock and cycle count

@@ -5,7 +5,7 @@
 module reset_x_tb;
 
   localparam real PERIOD_NS     = 1.25;
-  localparam int  RESET_CYCLES  = 16;
+  localparam int  RESET_CYCLES  = 20;
   localparam int  CHECK_CYCLES  = 400;
   localparam int  REPORT_LIMIT  = 20;
 

@@ -42,6 +42,8 @@ module tag_cache_env
   input  logic                   sw_clear_valid,
   output logic                   sw_clear_ready,
   input  logic [GRANULE_W-1:0]   sw_clear_granule,
+  output logic                   sw_clear_busy,
+  input  logic                   probe_ack_sent,
 
   // Translation and bitmap flushes
   output logic                   flush_valid,
@@ -116,6 +118,7 @@ module tag_cache_env
   logic                   tc_flush;
   logic                   tc_flush_done;
   logic                   tag_cache_idle;
+  logic                   cold_reset;
   logic [2*TC_WAYS-1:0]   tag_cache_fail;
   logic [MACRO_COUNT-1:0] macro_fail;
 
@@ -157,6 +160,7 @@ module tag_cache_env
     .hold_wb          (hold_wb),
     .hold_fill        (hold_fill),
     .ctrl_init        (ctrl_init),
+    .cold_reset       (cold_reset),
     .pipe0_idle       (pipe0_idle),
     .pipe1_idle       (pipe1_idle),
     .l2tlb_idle       (l2tlb_idle),
@@ -215,9 +219,12 @@ module tag_cache_env
     .sw_clear_valid    (sw_clear_valid),
     .sw_clear_ready    (sw_clear_ready),
     .sw_clear_granule  (sw_clear_granule),
+    .sw_clear_busy     (sw_clear_busy),
+    .probe_ack_sent    (probe_ack_sent),
     .ctrl_hold_wb      (hold_wb),
     .ctrl_hold_fill    (hold_fill),
     .ctrl_init         (ctrl_init),
+    .cold_reset        (cold_reset),
     .idle              (tag_cache_idle),
     .flush_valid       (tc_flush),
     .flush_done        (tc_flush_done),

@@ -16,7 +16,18 @@ at 800 MHz.
 
 The picture shows the GDS of run S13, M4 to M7 only: M4 blue, M5 red, M6
 green, M7 orange. The fill bus runs north-south through the corridor at 58%
-of the width. The RTL is frozen at commit c0d9863.
+of the width. The picture and every layout and sign-off figure below are of
+the RTL frozen at commit c0d9863.
+
+The RTL was changed after S13 to mend five defects at the ports (run T6):
+a stale L2 fill taken after a reset of the block alone, a probe taken just
+before a BIST run's March phase or before a block reset and never
+acknowledged, fill-bus lines, fill-tag messages and updates lost at a
+block reset, and a sweep that reported completion before the L1 had taken
+its last clear. The bench passes on the mended RTL and fails on the
+earlier RTL with the same tests. The mended RTL has been placed once
+(P27). It has not been routed or signed off, so the figures below do not
+describe it. A new run of ``make signoff`` is due.
 
 The latest whole run is S13, ``make signoff RECORD=--record JOBS=14`` in a
 clean clone of commit 8bfc1f5 with an empty build folder (3 h 28 min).
@@ -32,8 +43,8 @@ misses: 60.6 ps at SS and 60.1 ps at FF against 60 ps, listed in
 signoff/pending. Every macro lies in its clock window. Each of the two
 open items has missed three or more changes made at its traced cause
 (runs D1, E14 and E15 for the corner spacing; K1, K5 and K7 to K10 for the
-skew). The commits after 8bfc1f5 change only runs/, the README and the
-text of signoff/pending. Release 1.0 (commit e6f6860) was built by the
+skew). The commits from 8bfc1f5 to 2d05560 change only runs/, the README
+and the text of signoff/pending. Later commits mend the RTL (T6). Release 1.0 (commit e6f6860) was built by the
 earlier run S12, described below.
 
 ## Targets and results
@@ -71,8 +82,8 @@ diagnosis of the corner spacing, and P20 and P22 CI runs.
 | Signal layers | M1 to M7 | M1 to M7; M8 and M9 carry only power | S13 |
 | Static IR drop | 2% per rail | 1.51% at worst | S13 |
 | Power, workload at TT | none | 73.2 mW, 59.1 mW of it the macros' assumed power | S13 |
-| Coverage | 90% of lines and branches | 99.25% and 98.34% | S13 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; the two survivors proved equivalent | S13, T5 |
+| Coverage | 90% of lines and branches | 99.10% and 98.23% on the mended RTL (S13: 99.25% and 98.34%) | T6 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 on the mended RTL; survivors 18 and 100 proved equivalent on the earlier RTL (T5), 22 and 94 open | T6 |
 | Netlist against RTL and synthesis | proved equal | equiv and rtl pass on the final netlist | S13 |
 | Gate-level simulation | every run, random and all-ones starts | 24 of 24 pass | S13 |
 | Structure and crossings | clean | pass | S13 |
@@ -189,7 +200,8 @@ the targets that it does not measure.
 
 ## Status
 
-Closed: full-size RTL of every unit, frozen at commit c0d9863; the twelve-run
+Closed: full-size RTL of every unit, frozen at commit c0d9863 for the
+layout of S13 and mended since (T6); the twelve-run
 bench with the reference model's vectors; coverage and mutants in CI; two
 Murphi models; constraints for the func, bist and shift modes; the flow from
 a clean checkout to a fully routed database with no router marker (R8 to
@@ -204,7 +216,12 @@ starts on the final netlist (BG5, BG6); the hand-off views and their checks; CI 
 side (P20, P22).
 
 Open, each with its figure and its cause in runs/runs.rst. signoff/pending
-lists the first two.
+lists the second and third.
+
+- The mended RTL of T6 has been placed (P27: worst setup +52.8 ps on
+  placement parasitics) but not routed, extracted or signed off. Every
+  layout, timing, power and IR figure in this README is of S13 and the RTL
+  of commit c0d9863.
 
 - Corner spacing on the ECO's routes: 197 markers in sign-off's routing
   check and 74 in its sampled DRC windows on S13 (the fewest, 145 and 47,
@@ -247,4 +264,11 @@ lists the first two.
 - Mutants 18 and 100 survive in sign-off's mutants check, which does not
   read proofs. `make mutant-proofs` proves both equivalent to the RTL,
   the proof of 18 under the pipe's asserted rule that a DTLB flush comes
-  only while the pipe is idle (runs/bench_closure.rst, run T5).
+  only while the pipe is idle (runs/bench_closure.rst, run T5). The proofs
+  were not run again on the mended RTL of T6.
+- On the mended RTL (T6) the draw holds two more survivors, which have no
+  better test yet: mutant 22 (bit 27 of the pin query inverted in the
+  compare with the update lane's second slot) and mutant 94 (a write-back
+  grant that finds its line absent never waits for the refill, so the
+  engine picks the grant again in every free cycle). Both bars are still
+  met: 28 of 30 and 18 of 20.

@@ -262,7 +262,8 @@ the Stallion-DMMU Specification (Reset and initialization) state.
 * A reset discards the tag cache with its dirty lines. Software that resets
   the block alone treats the tags of those lines as lost.
 * Every register resets to zero, so software writes the configuration
-  after each reset.
+  after each reset. TAG_BASE keeps its value through a reset of the block
+  alone and is cleared by a power-on reset.
 
 Test mode and BIST
 ==================

@@ -726,7 +726,10 @@ read zero.
      - One fail bit per macro, numbered as in `Units`_.
 
 Every register resets to zero, so software writes the configuration after
-each reset. ``reg_rdata`` is valid only with ``reg_ack``. A write of
+each reset. TAG_BASE is the exception: it keeps its value through a reset
+of the block alone, because the tag-line reads and probe acknowledgements
+owed from before the reset may leave before software writes it, and only a
+power-on reset clears it. ``reg_rdata`` is valid only with ``reg_ack``. A write of
 SWEEP_START or SWEEP_END while a sweep runs is ignored, and so is a sweep
 start. BITMAP_BASE and the region registers must not change during a sweep,
 and a change must be followed by BM_FLUSH.

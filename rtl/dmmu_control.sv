@@ -102,6 +102,7 @@ module dmmu_control
   dmmu_regs u_regs (
     .clk           (clk),
     .rst_n         (rst_n),
+    .cold_reset    (cold_reset),
     .test_mode     (test_mode),
     .reg_req       (reg_req),
     .reg_we        (reg_we),

@@ -7,6 +7,7 @@ module dmmu_regs
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   cold_reset,
   input  logic                   test_mode,
 
   // Register port
@@ -200,15 +201,25 @@ module dmmu_regs
     end
   end
 
+  // The tag cache's tracker and probe register keep their tag lines through
+  // a reset of the block alone and send their requests once the L2 has been
+  // seen idle, maybe before software writes the configuration again. So
+  // TAG_BASE is cleared only by a power-on reset.
+  always_ff @(posedge clk) begin
+    if (cold_reset) begin
+      tag_base <= '0;
+    end else if (write_strobe && (request_addr == REG_TAG_BASE)) begin
+      tag_base <= port_data[PA_W-1:0];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tag_base <= '0;
       bitmap_base <= '0;
       region_base <= '0;
       region_size <= '0;
     end else if (write_strobe) begin
       case (request_addr)
-        REG_TAG_BASE:    tag_base <= port_data[PA_W-1:0];
         REG_BITMAP_BASE: bitmap_base <= port_data[PA_W-1:0];
         REG_REGION_BASE: region_base <= port_data;
         REG_REGION_SIZE: region_size <= port_data[5:0];

@@ -1676,15 +1676,16 @@ module dmmu_tb;
     return fresh_tag_line;
   endfunction
 
-  // Reset for 'length' cycles from the next edge. TAG_BASE is written again
-  // during the walk, before a tag-line request or probe answer can leave.
+  // Reset for 'length' cycles from the next edge. TAG_BASE keeps its value through the reset, and the configuration is
+  // written 40 cycles after the walk, so that the requests owed from before
+  // the reset leave before it.
   task automatic block_reset(int length);
     reset_command = 1;
     step(length);
     truth_from_memory();
     reset_command = 0;
-    reg_write(REG_TAG_BASE, cfg(CFG_TAG_BASE));
     wait_init();
+    step(40);
     configure();
   endtask
 
@@ -1978,8 +1979,10 @@ module dmmu_tb;
         end
       end
     end
-    $display("note: probes across a reset: %0d of %0d acknowledged, those taken 0 to 6 edges ahead %0d to %0d cycles after the reset acted",
-             answered, round, first_ack, last_ack);
+    $display("note: probes across a reset: %0d of %0d acknowledged", answered, round);
+    if (timed) begin
+      $display("note: probes taken 0 to 6 edges ahead acknowledged %0d to %0d cycles after the reset acted", first_ack, last_ack);
+    end
     u_l2.keep_probe_at_reset = 0;
   endtask
 

@@ -126,6 +126,7 @@ module dmmu_tb_scoreboard
   // Fill bus of the last two edges, for the lines that drain into a reset
   logic [1:0] fbi_history;
   logic       fbo_last;
+  int         edges_seen;
 
   function automatic bit drained();
     return op_queue[0].size() == 0 && op_queue[1].size() == 0 && cap_queue[0].size() == 0 && cap_queue[1].size() == 0;
@@ -167,6 +168,7 @@ module dmmu_tb_scoreboard
     reg_ack_seen = 0;
     fbi_history = '0;
     fbo_last = 0;
+    edges_seen = 0;
   end
 
   // --------------------------------------------------------------------------
@@ -279,9 +281,10 @@ module dmmu_tb_scoreboard
     // and its fill-tag message one cycle after that (Interface, Fill bus
     // and Tag lanes), so these two may be high in the first cycles of a
     // reset. Updates queued before a reset still leave, and the L1 model
-    // judges each of them.
+    // judges each of them. The fill-bus and fill-tag valid flops have no
+    // reset, so they hold their power-on values for up to three edges.
     valids = l1a0_valid || l1a1_valid || res0_valid || res1_valid || l2_req_valid || ptw_req_valid ||
-             (fbo_valid && !fbi_history[1]) || (l1t_fill_valid && !fbo_last);
+             (edges_seen > 3 && ((fbo_valid && !fbi_history[1]) || (l1t_fill_valid && !fbo_last)));
 
     // Reset and initialization: no ready, no transfer, the fill bus held
     if (!rst_n) begin
@@ -399,6 +402,9 @@ module dmmu_tb_scoreboard
     reg_ack_seen <= reg_ack;
     fbi_history <= {fbi_history[0], fbi_valid};
     fbo_last <= fbo_valid;
+    if (edges_seen <= 3) begin
+      edges_seen <= edges_seen + 1;
+    end
   end
 
 endmodule

@@ -24,8 +24,9 @@ a stale L2 fill taken after a reset of the block alone, a probe taken just
 before a BIST run's March phase or before a block reset and never
 acknowledged, fill-bus lines, fill-tag messages and updates lost at a
 block reset, and a sweep that reported completion before the L1 had taken
-its last clear. The bench passes on the mended RTL and fails on the
-earlier RTL with the same tests. The mended RTL has been placed once
+its last clear. TAG_BASE now keeps its value through a reset of the
+block alone. The bench passes on the mended RTL and fails on the earlier
+RTL with the same tests. The mended RTL has been placed once
 (P27). It has not been routed or signed off, so the figures below do not
 describe it. A new run of ``make signoff`` is due.
 

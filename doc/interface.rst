@@ -648,7 +648,9 @@ given below.
      - The fill hold rises and the block waits the L2's stop time, drops its
        readies, lets operations, refills and loads in flight finish, writes
        back and invalidates the tag cache, runs March C- and the
-       initialization walk, and releases.
+       initialization walk, and releases. ``l2_prb_ready`` is low from
+       March C- to the end of the walk. A probe taken before March C- and
+       not yet acknowledged is acknowledged after the walk.
    * - A reset of the block alone with operations or capability loads held,
        or with a walk or L2 reads outstanding.
      - Operations and capability loads that the block holds when the reset

@@ -26,9 +26,9 @@ acknowledged, fill-bus lines, fill-tag messages and updates lost at a
 block reset, and a sweep that reported completion before the L1 had taken
 its last clear. TAG_BASE now keeps its value through a reset of the
 block alone. The bench passes on the mended RTL and fails on the earlier
-RTL with the same tests. The mended RTL has been placed once
-(P27). It has not been routed or signed off, so the figures below do not
-describe it. A new run of ``make signoff`` is due.
+RTL with the same tests. The mended RTL has been placed and globally
+routed once (P27). It has not been detail-routed or signed off, so the
+figures below do not describe it. A new run of ``make signoff`` is due.
 
 The latest whole run is S13, ``make signoff RECORD=--record JOBS=14`` in a
 clean clone of commit 8bfc1f5 with an empty build folder (3 h 28 min).
@@ -83,10 +83,10 @@ diagnosis of the corner spacing, and P20 and P22 CI runs.
 | Signal layers | M1 to M7 | M1 to M7; M8 and M9 carry only power | S13 |
 | Static IR drop | 2% per rail | 1.51% at worst | S13 |
 | Power, workload at TT | none | 73.2 mW, 59.1 mW of it the macros' assumed power | S13 |
-| Coverage | 90% of lines and branches | 99.10% and 98.23% on the mended RTL (S13: 99.25% and 98.34%) | T6 |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 on the mended RTL; survivors 18 and 100 proved equivalent on the earlier RTL (T5), 22 and 94 open | T6 |
+| Coverage | 90% of lines and branches | 99.10% and 98.23% on the mended RTL (S13: 99.25% and 98.34%) | P28 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 on the mended RTL; survivors 18 and 100 proved equivalent on the earlier RTL (T5), 22 and 94 open | P28 |
 | Netlist against RTL and synthesis | proved equal | equiv and rtl pass on the final netlist | S13 |
-| Gate-level simulation | every run, random and all-ones starts | 24 of 24 pass | S13 |
+| Gate-level simulation | every run, random and all-ones starts | 24 of 24 pass (S13); 12 of 12 on the synthesized netlist of the mended RTL, no final netlist yet (T7) | S13, T7 |
 | Structure and crossings | clean | pass | S13 |
 | Routing | clean | 197 corner-spacing markers (57 M2, 139 M3, 1 M4) between ECO-routed and held wires, pending (S12: 145); R8 without the ECO passes | S13, D1 |
 | DRC, LVS | clean | LVS passes; DRC: 21 M2.S.6 and 53 M3.S.6 in the sampled windows, pending (S12: 47 in all) | S13 |
@@ -94,7 +94,7 @@ diagnosis of the corner spacing, and P20 and P22 CI runs.
 | Detailed route, time and memory | within one session | 1 h 11 min 21 s, 35.5 GB on 11 threads, no marker left (R12) | S13 |
 | ECO route of the touched nets | within one session | three rounds in 45 min 29 s, no router marker left after the last attempt of each round (E24) | S13 |
 | Whole run from a clean checkout | outside CI | 3 h 28 min | S13 |
-| CI | about 20 minutes | 12 min 5 s alone (P20); 14 min 30 s on four cores beside an ECO stage (P22, commit cd12b4f); 19 min 0 s on four cores beside a detailed route (P25); 15 min 15 s alone (P26, commit bda7f35) | P20, P22, P25, P26 |
+| CI | about 20 minutes | 12 min 5 s alone (P20); 14 min 30 s on four cores beside an ECO stage (P22, commit cd12b4f); 19 min 0 s on four cores beside a detailed route (P25); 15 min 15 s alone (P26, commit bda7f35); 23 min 23 s beside a global route and a gate-level simulation (P28, commit 3e5c22a) | P20, P22, P25, P26, P28 |
 
 ## Release 1.0
 
@@ -219,8 +219,9 @@ side (P20, P22).
 Open, each with its figure and its cause in runs/runs.rst. signoff/pending
 lists the second and third.
 
-- The mended RTL of T6 has been placed (P27: worst setup +52.8 ps on
-  placement parasitics) but not routed, extracted or signed off. Every
+- The mended RTL of T6 has been placed and globally routed (P27: setup
+  +52.8 ps on placement parasitics, no overflow) but not detail-routed,
+  extracted or signed off. Every
   layout, timing, power and IR figure in this README is of S13 and the RTL
   of commit c0d9863.
 

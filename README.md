@@ -268,6 +268,13 @@ lists the second and third.
   the proof of 18 under the pipe's asserted rule that a DTLB flush comes
   only while the pipe is idle (runs/bench_closure.rst, run T5). The proofs
   were not run again on the mended RTL of T6.
+- A sweep start written to SWEEP_CTRL during a BIST run's March phase or
+  walk is acknowledged and then dropped, since the initialization signal
+  holds the sweep engine idle. No document states this, and no test covers
+  it (found by reading the RTL).
+- The bench's L1 model does not judge updates that leave during a power-on
+  reset, and the probe cases of ``bist_reg`` and ``bist_pin`` rest on a
+  probe-free BIST run repeating exactly, which the bench checks (T6).
 - On the mended RTL (T6) the draw holds two more survivors, which have no
   better test yet: mutant 22 (bit 27 of the pin query inverted in the
   compare with the update lane's second slot) and mutant 94 (a write-back

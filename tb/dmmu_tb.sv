@@ -451,6 +451,83 @@ module dmmu_tb;
   );
 
   // ==========================================================================
+  // Probe acknowledgements and pending updates
+  // ==========================================================================
+  // A line reported pending gets its update before the acknowledgement of a
+  // probe of its tag line that was taken after the fill of that tag line's
+  // read had been accepted. A probe taken while the read is still out may be
+  // answered empty at once. A block reset discards the cache and answers the
+  // probe empty, so the records start again after it.
+  typedef logic [GRANULE_W:0] tag_half_t;
+
+  longint            pending_report [logic [LINE_W-1:0]];
+  longint            pending_grant [logic [LINE_W-1:0]];
+  tag_half_t         own_request [logic [L2_ID_W-1:0]];
+  longint            acked_probe_taken [logic [TAG_LINE_W-1:0]];
+  longint            acked_probe_cycle [logic [TAG_LINE_W-1:0]];
+  logic [TAG_LINE_W-1:0] taken_probe_line;
+  longint            taken_probe_cycle;
+  int                early_probe_acks;
+
+  initial begin
+    taken_probe_line = '0;
+    taken_probe_cycle = -1;
+    early_probe_acks = 0;
+  end
+
+  function automatic tag_half_t tag_half(logic [TAG_LINE_W-1:0] tag_line);
+    return {u_l2.line_beat(tag_line), tag_line[0]};
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      pending_report.delete();
+      pending_grant.delete();
+      own_request.delete();
+      acked_probe_taken.delete();
+      acked_probe_cycle.delete();
+      taken_probe_cycle = -1;
+    end else begin
+      if (l2_req_valid && l2_req_ready && l2_req_kind == L2_READ_OWN) begin
+        own_request[l2_req_id] = {l2_req_addr, l2_req_mask[15]};
+      end
+      if (l2_fill_valid && l2_fill_ready && own_request.exists(l2_fill_id)) begin
+        foreach (pending_report[line]) begin
+          if (pending_grant[line] < 0 && tag_half(TAG_LINE_W'(line >> 4)) == own_request[l2_fill_id]) begin
+            pending_grant[line] = cycle;
+          end
+        end
+        own_request.delete(l2_fill_id);
+      end
+      if (l2_prb_valid && l2_prb_ready) begin
+        taken_probe_line = l2_prb_line;
+        taken_probe_cycle = cycle;
+      end
+      if (l2_req_valid && l2_req_ready && l2_req_kind == L2_PROBE_ACK && taken_probe_cycle >= 0) begin
+        acked_probe_taken[taken_probe_line] = taken_probe_cycle;
+        acked_probe_cycle[taken_probe_line] = cycle;
+      end
+      if (l1t_upd_valid && l1t_upd_ready && !l1t_upd_clear && pending_report.exists(l1t_upd_line)) begin
+        logic [TAG_LINE_W-1:0] tag_line;
+        tag_line = TAG_LINE_W'(l1t_upd_line >> 4);
+        if (acked_probe_taken.exists(tag_line) && pending_grant[l1t_upd_line] >= 0
+            && pending_grant[l1t_upd_line] < acked_probe_taken[tag_line] && acked_probe_cycle[tag_line] < cycle) begin
+          early_probe_acks++;
+          check_fail($sformatf("Interface, Requests that meet: probe of tag line %h taken at cycle %0d acknowledged at cycle %0d, before the update of line %h, reported pending at cycle %0d and its tag line granted at cycle %0d (the block answers the probe after it has sent the updates)",
+                               tag_line, acked_probe_taken[tag_line], acked_probe_cycle[tag_line], l1t_upd_line,
+                               pending_report[l1t_upd_line], pending_grant[l1t_upd_line]));
+        end
+        pending_report.delete(l1t_upd_line);
+        pending_grant.delete(l1t_upd_line);
+      end
+      if (l1t_fill_valid && l1t_fill_pending) begin
+        pending_report[l1t_fill_line] = cycle;
+        pending_grant[l1t_fill_line] = -1;
+      end
+    end
+  end
+
+  // ==========================================================================
   // Register port
   // ==========================================================================
   initial begin
@@ -1021,7 +1098,166 @@ module dmmu_tb;
       check_fail($sformatf("%0d of the 4 evicted tag lines read again from the L2, expected all", u_l2.read_owns - read_owns_before));
     end
     refill_behind_stream(38'(base_line >> 4) + 38'h2030);
+    probe_behind_updates(38'(base_line >> 4) + 38'h4000);
+    probe_behind_grant(38'(base_line >> 4) + 38'h4100);
     finish_run();
+  endtask
+
+  // A probe of a tag line whose updates wait on the update lane behind the
+  // updates of another tag line. The L1 holds the lane, so the first tag
+  // line's messages fill the output and skid registers and its descriptor
+  // stays queued with two lines left, and the probed tag line's descriptor
+  // waits in the other queue slot. The probe is taken once the probed
+  // line's fill has been accepted, and must wait until the L1 has taken the
+  // probed line's updates (Interface, Requests that meet: a probe and a
+  // pending fill of the probed line). Every refill queues one descriptor,
+  // so the second round queues one refill more before its front tag line,
+  // and the probed descriptor lands in each of the two slots once.
+  task automatic probe_behind_updates(logic [37:0] first);
+    u_l1.fill_mode = 0;
+    u_l1.store_percent = 0;
+    u_l1.evict_percent = 0;
+    u_l2.probe_percent = 0;
+    wait_tags_quiet(20000);
+    `WAIT_FOR(!u_l2.probe_busy(), 2000, "probes to finish before the probe-behind-updates case")
+    for (int round = 0; round < 2; round++) begin
+      logic [37:0] front;
+      logic [37:0] probed;
+      longint      probe_cycle;
+      longint      released;
+
+      front = first + 38'(round * 8);
+      probed = front + 38'd1;
+      if (u_l2.is_owned(front) || u_l2.is_owned(probed) || u_l2.is_owned(front + 38'd2)) begin
+        check_fail($sformatf("probe-behind-updates case not set up: tag line %h, %h or %h already owned",
+                             front, probed, front + 38'd2));
+      end
+
+      // One more refill, whose update the L1 takes at once
+      u_l1.upd_ready_percent = 100;
+      if (round == 1) begin
+        u_l1.request({front + 38'd2, 4'd0});
+        `WAIT_FOR(u_l1.is_resident({front + 38'd2, 4'd0}) && !u_l1.is_pending({front + 38'd2, 4'd0}), 4000,
+                  "the extra refill's line")
+        wait_tags_quiet(8000);
+      end
+
+      // Four lines of the front tag line, their updates held by the L1
+      u_l1.upd_ready_percent = 0;
+      for (int offset = 0; offset < 4; offset++) begin
+        u_l1.request({front, 4'(offset)});
+      end
+      `WAIT_FOR(l1t_upd_valid, 4000, "the front tag line's first update")
+      step(20);
+
+      // Two lines of the probed tag line, then its probe after the grant
+      u_l1.request({probed, 4'd0});
+      u_l1.request({probed, 4'd1});
+      `WAIT_FOR(u_l2.is_owned(probed), 4000, "the fill that grants the probed tag line")
+      u_l2.probe(probed);
+      probe_cycle = cycle;
+      step(100);
+      if (u_l2.probe_taken_cycle < probe_cycle || !u_l1.is_pending({probed, 4'd0}) || !u_l1.is_pending({probed, 4'd1})) begin
+        check_fail($sformatf("probe-behind-updates case not set up: probe taken at cycle %0d (offered at %0d), lines of %h pending %0d %0d",
+                             u_l2.probe_taken_cycle, probe_cycle, probed, u_l1.is_pending({probed, 4'd0}),
+                             u_l1.is_pending({probed, 4'd1})));
+      end
+      if (!u_l2.probe_busy()) begin
+        check_fail($sformatf("probe of tag line %h taken at cycle %0d acknowledged at cycle %0d while the updates of its lines wait on the update lane (Interface, Requests that meet: the block answers the probe after it has sent the updates)",
+                             probed, u_l2.probe_taken_cycle, u_l2.probe_ack_cycle));
+      end
+
+      // The L1 takes the updates, then the acknowledgement follows
+      released = cycle;
+      u_l1.upd_ready_percent = 100;
+      `WAIT_FOR(!u_l2.probe_busy(), 2000, "the acknowledgement of the probe behind updates")
+      $display("note: probe behind updates, round %0d: taken at cycle %0d, acknowledged %0d cycles after the L1 took the lane again",
+               round, u_l2.probe_taken_cycle, u_l2.probe_ack_cycle - released);
+      wait_tags_quiet(8000);
+    end
+  endtask
+
+  // A probe of tag line P while a write-back of P is held in the write-back
+  // buffer and the write-back port waits for the fetch of tag line Q, the
+  // other tag line of P's beat. The L2 model answers no read of a beat while
+  // it waits for a probe acknowledgement of that beat, as an L2 may, since
+  // fills return with any latency. The block must merge P's write-back and
+  // answer the probe without waiting for Q's fill. Each round moves the
+  // eviction of Q's line and the probe by one cycle against the eviction of
+  // P's line. In at least one round the acknowledgement must leave after
+  // P's write-back has been taken and before Q's.
+  task automatic probe_behind_grant(logic [37:0] first);
+    int between;
+
+    u_l1.fill_mode = 0;
+    u_l1.store_percent = 0;
+    u_l1.evict_percent = 0;
+    u_l2.probe_percent = 0;
+    u_l1.upd_ready_percent = 100;
+    wait_tags_quiet(20000);
+    `WAIT_FOR(!u_l2.probe_busy(), 2000, "probes to finish before the probe-behind-grant case")
+    between = 0;
+    for (int round = 0; round < 8; round++) begin
+      logic [37:0]       probed;
+      logic [37:0]       fetched;
+      logic [LINE_W-1:0] probed_line;
+      logic [LINE_W-1:0] fetched_line;
+      logic [3:0]        tags;
+      longint            probed_taken;
+      longint            fetched_taken;
+      longint            waited;
+
+      probed = {first[37:1], 1'b0} + 38'(round * 4);
+      fetched = probed + 38'd1;
+      probed_line = {probed, 4'd2};
+      fetched_line = {fetched, 4'd2};
+
+      // P held by the block; Q's line held by the L1 after a probe took Q away
+      u_l1.request(probed_line);
+      u_l1.request(fetched_line);
+      `WAIT_FOR(u_l1.is_resident(probed_line) && !u_l1.is_pending(probed_line)
+                && u_l1.is_resident(fetched_line) && !u_l1.is_pending(fetched_line), 4000,
+                "the lines of the probe-behind-grant case")
+      u_l2.probe(fetched);
+      `WAIT_FOR(!u_l2.probe_busy(), 2000, "the probe that takes Q away")
+      tags = u_l1.lines[probed_line].tags;
+      u_l1.store(probed_line, 1, !tags[1]);
+      tags = u_l1.lines[fetched_line].tags;
+      u_l1.store(fetched_line, 2, !tags[2]);
+
+      // P's write-back, then Q's and the probe of P
+      u_l1.evict(probed_line);
+      step(round);
+      u_l1.evict(fetched_line);
+      u_l2.probe(probed);
+      probed_taken = -1;
+      fetched_taken = -1;
+      waited = 0;
+      while ((u_l2.probe_busy() || u_l1.write_back_waiting(fetched_line)) && waited < 3000) begin
+        step(1);
+        waited++;
+        if (probed_taken < 0 && !u_l1.write_back_waiting(probed_line)) begin
+          probed_taken = cycle;
+        end
+        if (fetched_taken < 0 && !u_l1.write_back_waiting(fetched_line)) begin
+          fetched_taken = cycle;
+        end
+      end
+      if (waited >= 3000) begin
+        check_fail($sformatf("probe of tag line %h, with its write-back held and the write-back of tag line %h waiting for its fetch: acknowledgement pending %0d, write-back of %h pending %0d after 3000 cycles (Interface, Ownership and probes: the block merges the held write-backs and answers the probe)",
+                             probed, fetched, u_l2.probe_busy(), fetched, u_l1.write_back_waiting(fetched_line)));
+        return;
+      end
+      $display("note: probe behind grant, round %0d: write-back of P taken at cycle %0d, probe taken at %0d and acknowledged at %0d, write-back of Q taken at %0d",
+               round, probed_taken, u_l2.probe_taken_cycle, u_l2.probe_ack_cycle, fetched_taken);
+      if (probed_taken <= u_l2.probe_ack_cycle && u_l2.probe_ack_cycle < fetched_taken) begin
+        between++;
+      end
+      wait_tags_quiet(8000);
+    end
+    if (between == 0) begin
+      check_fail("probe-behind-grant case not set up: in no round did the acknowledgement leave between the two write-backs");
+    end
   endtask
 
   // A refill whose victims are pinned by held write-backs, under a stream of

@@ -84,7 +84,7 @@ diagnosis of the corner spacing, and P20 and P22 CI runs.
 | Static IR drop | 2% per rail | 1.51% at worst | S13 |
 | Power, workload at TT | none | 73.2 mW, 59.1 mW of it the macros' assumed power | S13 |
 | Coverage | 90% of lines and branches | 99.10% and 98.23% on the mended RTL (S13: 99.25% and 98.34%) | P28 |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 on the mended RTL; survivors 18 and 100 proved equivalent on the earlier RTL (T5), 22 and 94 open | P28 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 on the mended RTL; survivors 18 and 100 proved equivalent to it by `make mutant-proofs` | T8 |
 | Netlist against RTL and synthesis | proved equal | equiv and rtl pass on the final netlist | S13 |
 | Gate-level simulation | every run, random and all-ones starts | 24 of 24 pass (S13); 12 of 12 on the synthesized netlist of the mended RTL, no final netlist yet (T7) | S13, T7 |
 | Structure and crossings | clean | pass | S13 |
@@ -266,8 +266,8 @@ lists the second and third.
 - Mutants 18 and 100 survive in sign-off's mutants check, which does not
   read proofs. `make mutant-proofs` proves both equivalent to the RTL,
   the proof of 18 under the pipe's asserted rule that a DTLB flush comes
-  only while the pipe is idle (runs/bench_closure.rst, run T5). The proofs
-  were not run again on the mended RTL of T6.
+  only while the pipe is idle (runs/bench_closure.rst, run T5). Both
+  proofs pass on the mended RTL, and both control mutants fail (T8).
 - A sweep start written to SWEEP_CTRL during a BIST run's March phase or
   walk is acknowledged and then dropped, since the initialization signal
   holds the sweep engine idle. No document states this, and no test covers
@@ -275,9 +275,3 @@ lists the second and third.
 - The bench's L1 model does not judge updates that leave during a power-on
   reset, and the probe cases of ``bist_reg`` and ``bist_pin`` rest on a
   probe-free BIST run repeating exactly, which the bench checks (T6).
-- On the mended RTL (T6) the draw holds two more survivors, which have no
-  better test yet: mutant 22 (bit 27 of the pin query inverted in the
-  compare with the update lane's second slot) and mutant 94 (a write-back
-  grant that finds its line absent never waits for the refill, so the
-  engine picks the grant again in every free cycle). Both bars are still
-  met: 28 of 30 and 18 of 20.

@@ -695,8 +695,11 @@ Interfaces along the edges
 --------------------------
 
 The next table gives each interface's place on the edges, as placed in run
-F1. The pins have not moved since, and the pin table of the final
-database of run S12 equals that of F1 in every pin. Ranges are the pin centres along the edge (y on the west edge, x on the
+F1. Run S14, the placement of the present RTL, kept every pin on its
+edge and on its layer. It moved 2,256 of the 3,091 pins
+by at most 0.83 um along the edge, and 820 pins changed places with
+neighbours up to five places away. doc/pin_order.csv is the table of S14.
+Ranges are the pin centres along the edge (y on the west edge, x on the
 north and south edges). The pitch is the mean spacing of the interface's
 pins on one layer, with the smallest spacing in parentheses. West rows run
 from north to south, north and south rows from west to east.

@@ -12,23 +12,28 @@ four tags with each line fill. A sweep engine clears revoked tags. The L2's
 macro has a BIST collar, and the flops are scanned. The block is flat in ASAP7
 at 800 MHz.
 
-![Routed layout, run S13](runs/layout_s13.png)
+![Routed layout, run S14](runs/layout_s14.png)
 
-The picture shows the GDS of run S13, M4 to M7 only: M4 blue, M5 red, M6
+The picture shows the GDS of run S14, M4 to M7 only: M4 blue, M5 red, M6
 green, M7 orange. The fill bus runs north-south through the corridor at 58%
-of the width. The picture and every layout and sign-off figure below are of
-the RTL frozen at commit c0d9863.
+of the width.
 
-The RTL was changed after S13 to mend five defects at the ports (run T6):
-a stale L2 fill taken after a reset of the block alone, a probe taken just
-before a BIST run's March phase or before a block reset and never
-acknowledged, fill-bus lines, fill-tag messages and updates lost at a
-block reset, and a sweep that reported completion before the L1 had taken
-its last clear. TAG_BASE now keeps its value through a reset of the
-block alone. The bench passes on the mended RTL and fails on the earlier
-RTL with the same tests. The mended RTL has been placed and globally
-routed once (P27). It has not been detail-routed or signed off, so the
-figures below do not describe it. A new run of ``make signoff`` is due.
+Run S14 is the present RTL (commit 77464ce) from a clean clone through
+sign-off. It carries the mends of run T6: a stale L2 fill taken after a
+reset of the block alone, probes never acknowledged around a BIST run's
+March phase or a block reset, fill-bus lines and tag messages lost at a
+block reset, and a sweep that reported completion early. TAG_BASE keeps
+its value through a reset of the block alone. S14's sign-off command gave
+a pass to every check that had finished when this text was written
+(setup and hold in every mode and corner, LVS, IR drop, power,
+equivalence, gate-level simulation, coverage and mutants among them),
+apart from two left open under signoff/pending with the kind of marker
+that S13 had: routing (223 corner-spacing markers, 107 on M2 and 116 on
+M3) and drc (40 M2.S.6 and 43 M3.S.6 in the sampled windows). Its last
+checks (rtl, exceptions, constrained, clocks, sdc) and the project's checks
+had not finished, so the table below still gives S13's figures (RTL of commit
+c0d9863) except where a row names S14, T8 or P28. runs/runs.rst holds the
+S14 record.
 
 The latest whole run is S13, ``make signoff RECORD=--record JOBS=14`` in a
 clean clone of commit 8bfc1f5 with an empty build folder (3 h 28 min).
@@ -88,8 +93,8 @@ diagnosis of the corner spacing, and P20 and P22 CI runs.
 | Netlist against RTL and synthesis | proved equal | equiv and rtl pass on the final netlist | S13 |
 | Gate-level simulation | every run, random and all-ones starts | 24 of 24 pass (S13); 12 of 12 on the synthesized netlist of the mended RTL, no final netlist yet (T7) | S13, T7 |
 | Structure and crossings | clean | pass | S13 |
-| Routing | clean | 197 corner-spacing markers (57 M2, 139 M3, 1 M4) between ECO-routed and held wires, pending (S12: 145); R8 without the ECO passes | S13, D1 |
-| DRC, LVS | clean | LVS passes; DRC: 21 M2.S.6 and 53 M3.S.6 in the sampled windows, pending (S12: 47 in all) | S13 |
+| Routing | clean | 223 corner-spacing markers (107 M2, 116 M3) between ECO-routed and held wires, pending (S13: 197); R8 without the ECO passes | S14, D1 |
+| DRC, LVS | clean | LVS passes; DRC: 40 M2.S.6 and 43 M3.S.6 in the sampled windows, pending (S13: 21 and 53) | S14 |
 | Antennas | clean | the kit has no antenna rules | S13 |
 | Detailed route, time and memory | within one session | 1 h 11 min 21 s, 35.5 GB on 11 threads, no marker left (R12) | S13 |
 | ECO route of the touched nets | within one session | three rounds in 45 min 29 s, no router marker left after the last attempt of each round (E24) | S13 |
@@ -219,11 +224,18 @@ side (P20, P22).
 Open, each with its figure and its cause in runs/runs.rst. signoff/pending
 lists the second and third.
 
-- The mended RTL of T6 has been placed and globally routed (P27: setup
-  +52.8 ps on placement parasitics, no overflow) but not detail-routed,
-  extracted or signed off. Every
-  layout, timing, power and IR figure in this README is of S13 and the RTL
-  of commit c0d9863.
+- The mended RTL of T6 went through the whole flow in S14 (detailed route
+  R13, ECO E25). Sign-off's slack, LVS, IR, power, equivalence, gatesim,
+  coverage and mutants checks pass on it; routing and drc hold the
+  corner-spacing markers below. Its last sign-off checks, its verdict and
+  the project's checks (register skew, macro windows, scan flush, reset,
+  BIST on the final netlist) were not finished in the session that ran
+  it. Rows of the target table that name S13 are of the RTL of commit
+  c0d9863.
+
+- Corner spacing on S14: 223 markers in sign-off's routing check (107 M2,
+  116 M3) and 83 in its sampled DRC windows (40 M2.S.6, 43 M3.S.6). All 223
+  name a net that the ECO routed (runs/s14_eco.txt).
 
 - Corner spacing on the ECO's routes: 197 markers in sign-off's routing
   check and 74 in its sampled DRC windows on S13 (the fewest, 145 and 47,

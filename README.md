@@ -30,7 +30,7 @@ equivalence, gate-level simulation, coverage and mutants among them),
 apart from two left open under signoff/pending with the kind of marker
 that S13 had: routing (223 corner-spacing markers, 107 on M2 and 116 on
 M3) and drc (40 M2.S.6 and 43 M3.S.6 in the sampled windows). Its last
-checks (rtl, exceptions, constrained, clocks, sdc) and the project's checks
+checks (exceptions, constrained, clocks, sdc) and the project's checks
 had not finished, so the table below still gives S13's figures (RTL of commit
 c0d9863) except where a row names S14, T8 or P28. runs/runs.rst holds the
 S14 record.
@@ -225,8 +225,8 @@ Open, each with its figure and its cause in runs/runs.rst. signoff/pending
 lists the second and third.
 
 - The mended RTL of T6 went through the whole flow in S14 (detailed route
-  R13, ECO E25). Sign-off's slack, LVS, IR, power, equivalence, gatesim,
-  coverage and mutants checks pass on it; routing and drc hold the
+  R13, ECO E25). Sign-off's slack, LVS, IR, power, equivalence, rtl,
+  gatesim, coverage and mutants checks pass on it; routing and drc hold the
   corner-spacing markers below. Its last sign-off checks, its verdict and
   the project's checks (register skew, macro windows, scan flush, reset,
   BIST on the final netlist) were not finished in the session that ran

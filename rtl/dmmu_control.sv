@@ -98,6 +98,10 @@ module dmmu_control
   logic bist_request;
   logic walking;
   logic bist_busy;
+  logic sweep_hold;
+
+  // The sweep engine is held idle from a BIST request to the release
+  assign sweep_hold = bist_busy | ctrl_init;
 
   dmmu_regs u_regs (
     .clk           (clk),
@@ -120,6 +124,7 @@ module dmmu_control
     .sweep_end     (sweep_end),
     .sweep_go      (sweep_go),
     .sweep_busy    (sweep_busy),
+    .sweep_hold    (sweep_hold),
     .sweep_cleared (sweep_cleared),
     .flush_kind    (flush_kind),
     .flush_asid    (flush_asid),

@@ -31,6 +31,7 @@ module dmmu_regs
   output logic [PA_W-1:0]        sweep_end,
   output logic                   sweep_go,
   input  logic                   sweep_busy,
+  input  logic                   sweep_hold,
   input  logic [31:0]            sweep_cleared,
 
   // Translation flush fields
@@ -229,11 +230,13 @@ module dmmu_regs
   end
 
   // The sweep reads its range while it runs, so a range write then is ignored
+  logic sweep_running;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sweep_start <= '0;
       sweep_end <= '0;
-    end else if (write_strobe && !sweep_busy) begin
+    end else if (write_strobe && !sweep_running) begin
       if (request_addr == REG_SWEEP_START) begin
         sweep_start <= port_data[PA_W-1:0];
       end
@@ -246,14 +249,35 @@ module dmmu_regs
   // ==========================================================================
   // Starts
   // ==========================================================================
-  // A sweep start while a sweep runs is ignored. A BIST start while a run is
-  // pending or running is ignored by the sequencer.
+  // A sweep start while a sweep runs or waits is ignored. A BIST start while
+  // a run is pending or running is ignored by the sequencer.
+  //
+  // A BIST run waits for the sweep engine only before its tag-cache
+  // write-back, and the engine is held idle through March C- and every
+  // initialization walk. So a start taken during a BIST run or a walk waits
+  // until the sequencer releases the block, and reads as busy meanwhile.
+
+  logic sweep_request;
+  logic sweep_waiting;
+
+  assign sweep_running = sweep_busy | sweep_waiting | sweep_go;
+  assign sweep_request = write_strobe && (request_addr == REG_SWEEP_CTRL) && start_bit && !sweep_running;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_waiting <= 1'b0;
+    end else if (!sweep_hold) begin
+      sweep_waiting <= 1'b0;
+    end else if (sweep_request) begin
+      sweep_waiting <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sweep_go <= 1'b0;
     end else begin
-      sweep_go <= write_strobe && (request_addr == REG_SWEEP_CTRL) && start_bit && !sweep_busy;
+      sweep_go <= !sweep_hold && (sweep_request || sweep_waiting);
     end
   end
 
@@ -272,7 +296,7 @@ module dmmu_regs
     read_data = '0;
     case (request_addr)
       REG_ID:          read_data = {32'h444d4d55, 16'h0001, 8'(TC_WAYS), 8'(MACRO_COUNT)};
-      REG_STATUS:      read_data[4:0] = {bist_pass, bist_done, bist_busy, sweep_busy, init_busy};
+      REG_STATUS:      read_data[4:0] = {bist_pass, bist_done, bist_busy, sweep_running, init_busy};
       REG_ASID:        read_data[ASID_W-1:0] = asid;
       REG_PT_ROOT:     read_data[PPN_W-1:0] = pt_root;
       REG_TAG_BASE:    read_data[PA_W-1:0] = tag_base;
@@ -281,7 +305,7 @@ module dmmu_regs
       REG_REGION_SIZE: read_data[5:0] = region_size;
       REG_SWEEP_START: read_data[PA_W-1:0] = sweep_start;
       REG_SWEEP_END:   read_data[PA_W-1:0] = sweep_end;
-      REG_SWEEP_CTRL:  read_data = {sweep_cleared, 31'd0, sweep_busy};
+      REG_SWEEP_CTRL:  read_data = {sweep_cleared, 31'd0, sweep_running};
       REG_BIST_CTRL:   read_data[2:0] = {bist_pass, bist_done, bist_busy};
       REG_BIST_FAIL:   read_data[MACRO_COUNT-1:0] = bist_fail;
       default:         read_data = '0;

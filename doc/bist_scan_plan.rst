@@ -115,5 +115,6 @@ cycle's fill included.
      - Any
 
 ``test_mode`` may rise only while the block is idle, for example after a
-TC_FLUSH acknowledged with no traffic offered, and the block is reset after
-it falls.
+TC_FLUSH acknowledged with no traffic offered. After ``test_mode`` falls,
+the block gets a power-on reset, with ``rst_n`` low for at least 16 cycles,
+before functional use.

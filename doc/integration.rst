@@ -273,8 +273,9 @@ functional use and during BIST, and may be raised only while the block is
 idle. A sufficient sequence is to offer no AGU, capability-load, L1
 write-back or fill traffic, let probes finish, write TC_FLUSH and wait for
 its acknowledgement, which comes after a running sweep has completed and
-the tag cache and the L2 port have drained. The block is reset after
-``test_mode`` falls and before functional use. ``scan_en`` selects shift
+the tag cache and the L2 port have drained. After ``test_mode``
+falls, the block gets a power-on reset, with ``rst_n`` low for at least 16
+cycles, before functional use. ``scan_en`` selects shift
 through 16 chains of at most 681 flops (Stallion-DMMU BIST and Scan Plan).
 
 A BIST run starts on a rising edge of ``bist_start``, which is synchronous

@@ -820,7 +820,8 @@ for its acknowledgement, which comes after a running sweep has completed
 and the tag cache and the L2 port have drained. Otherwise a write-back that
 the tag cache holds can be written into two ways of one set. After
 ``test_mode`` falls, the gated state holds what it last loaded, so the
-block is reset before functional use. The bench crosses a ``test_mode``
+block gets a power-on reset, with ``rst_n`` low for at least 16 cycles,
+before functional use. The bench crosses a ``test_mode``
 stretch without a reset only in ``test=fill_stress``, which checks the
 fill-bus stages alone.
 

@@ -651,6 +651,12 @@ given below.
        initialization walk, and releases. ``l2_prb_ready`` is low from
        March C- to the end of the walk. A probe taken before March C- and
        not yet acknowledged is acknowledged after the walk.
+   * - A sweep start and a BIST run or an initialization walk.
+     - A sweep running when a BIST run starts completes before the tag
+       cache is written back. A start written while a run is pending or
+       running, or during the walk after a reset, is acknowledged at once
+       and waits until the block is released. The sweep then runs in full.
+       SWEEP_CTRL reads busy from the write until the sweep has completed.
    * - A reset of the block alone with operations or capability loads held,
        or with a walk or L2 reads outstanding.
      - Operations and capability loads that the block holds when the reset

@@ -695,6 +695,8 @@ read zero.
      - SWEEP_CTRL
      - RW
      - Write bit 0 to start. Read bit 0 busy, bits 63:32 tags cleared.
+       A start during a BIST run or an initialization walk waits for
+       the release and reads as busy meanwhile.
    * - 0x0b
      - TLB_FLUSH_ALL
      - W
@@ -730,8 +732,8 @@ each reset. TAG_BASE is the exception: it keeps its value through a reset
 of the block alone, because the tag-line reads and probe acknowledgements
 owed from before the reset may leave before software writes it, and only a
 power-on reset clears it. ``reg_rdata`` is valid only with ``reg_ack``. A write of
-SWEEP_START or SWEEP_END while a sweep runs is ignored, and so is a sweep
-start. BITMAP_BASE and the region registers must not change during a sweep,
+SWEEP_START or SWEEP_END while a sweep runs or waits to start is ignored,
+and so is a sweep start. BITMAP_BASE and the region registers must not change during a sweep,
 and a change must be followed by BM_FLUSH.
 
 A write of ASID or PT_ROOT, and every flush, drains what it concerns. A
@@ -794,8 +796,10 @@ taken once the write has been acknowledged. Both starts run one sequence.
 The block raises ``l2_fill_hold`` and waits the L2's stop time, drops the
 ``agu``, ``cld`` and ``l1t_wb`` readies, lets refills and loads in flight
 finish, writes back and invalidates the tag cache, runs March C-, runs the
-initialization walk and releases. With a sweep running, March C- begins
-once the sweep has completed. A run keeps the configuration registers
+initialization walk and releases. A sweep running at the start completes
+before the tag cache is written back. A sweep started while a run is
+pending or running waits until the release and then runs in full, and
+SWEEP_CTRL reads busy from the start until it has completed. A run keeps the configuration registers
 (ASID to SWEEP_END) and the sweep count in SWEEP_CTRL. ``bist_done`` and
 ``bist_fail`` report the result, and BIST_CTRL and BIST_FAIL hold it until
 the next start. The engine takes 5,378 cycles: 5,120 March operations, two

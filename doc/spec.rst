@@ -696,7 +696,8 @@ read zero.
      - RW
      - Write bit 0 to start. Read bit 0 busy, bits 63:32 tags cleared.
        A start during a BIST run or an initialization walk waits for
-       the release and reads as busy meanwhile.
+       the release and reads as busy meanwhile. Bits 63:32 keep the
+       previous sweep's count until the sweep begins.
    * - 0x0b
      - TLB_FLUSH_ALL
      - W

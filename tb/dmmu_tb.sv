@@ -2346,8 +2346,407 @@ module dmmu_tb;
     push_pool(ops_flush, 0, cfg_count(CFG_OPS_FLUSH), 100);
     step(300);
     bist_probe_before_march(from_pin);
+    if (!from_pin) begin
+      sweep_start_cases();
+    end
     finish_run();
     $display("FIGURE bist_cycles %0d", figure_bist_cycles);
+  endtask
+
+  // ==========================================================================
+  // Sweep started during BIST or an initialization walk
+  // ==========================================================================
+  // Each case sweeps 80 to 240 granules of its own quarter of the sweep
+  // data. Capability stores first set the tags of two revoked granules, so
+  // the tag cache holds dirty lines of the range at the start. Cases A, B
+  // and C start a BIST run on the pin in cycle n and write SWEEP_CTRL at a
+  // cycle drawn from the seed. Case A writes from n + 30 to n + 1,950,
+  // while the run drains and writes back the tag cache. Case B writes 4 to
+  // 5,100 cycles after l2_prb_ready falls for March C-. Case C writes 4 to
+  // 236 cycles into the walk that follows, which starts 5,122 cycles after
+  // that fall. Case D flushes the tag cache, resets the block alone for 5
+  // to 15 cycles and writes the configuration, the range and SWEEP_CTRL
+  // during the walk that follows the reset. STATUS is read just before and
+  // just after the write, and the bits of the walk and of BIST busy place
+  // the write in the phase of its case. The sweep must run after the
+  // release, SWEEP_CTRL must read busy until the L1 has taken the last
+  // clear and keep the previous count until then, and after TC_FLUSH the
+  // tag table in memory must hold every clear.
+  logic [63:0]          sweep_clears_taken [logic [37:0]];
+  longint               sweep_bist_done;
+  longint               sweep_bist_probe_last;
+  bit                   sweep_bist_watching;
+  logic [GRANULE_W-1:0] sweep_first;
+  logic [GRANULE_W-1:0] sweep_stop;
+  int                   sweep_expected;
+  int                   sweep_previous;
+  string                sweep_setting;
+
+  initial begin
+    sweep_bist_done = -1;
+    sweep_bist_probe_last = -1;
+    sweep_bist_watching = 0;
+    sweep_previous = 0;
+  end
+
+  // Clears taken by the L1, per tag line
+  always @(posedge clk) begin
+    if (l1t_upd_valid && l1t_upd_ready && l1t_upd_clear) begin
+      logic [37:0] tag_line;
+      logic [63:0] taken;
+      tag_line = 38'(l1t_upd_line >> 4);
+      taken = sweep_clears_taken.exists(tag_line) ? sweep_clears_taken[tag_line] : '0;
+      taken[l1t_upd_line[3:0] * 4 +: 4] = taken[l1t_upd_line[3:0] * 4 +: 4] | l1t_upd_tags;
+      sweep_clears_taken[tag_line] = taken;
+    end
+  end
+
+  function automatic logic [63:0] granule_mask(logic [37:0] index, logic [GRANULE_W-1:0] first, logic [GRANULE_W-1:0] stop);
+    logic [63:0] mask;
+    for (int granule = 0; granule < 64; granule++) begin
+      logic [GRANULE_W-1:0] address;
+      address = {index, 6'(granule)};
+      mask[granule] = address >= first && address < stop;
+    end
+    return mask;
+  endfunction
+
+  // The run is watched every cycle until bist_done. l2_prb_ready is low from
+  // March C- to the end of the walk, so its last high cycle dates March C-.
+  task automatic watch_sweep_bist();
+    bit running;
+    int waited;
+    running = 0;
+    waited = 0;
+    sweep_bist_done = -1;
+    sweep_bist_probe_last = -1;
+    while (!(running && bist_done) && waited < 60000) begin
+      @(negedge clk);
+      waited++;
+      running = running || !bist_done;
+      if (waited == 64) begin
+        u_score.bist_quiet = 1;
+      end
+      if (l2_prb_ready && !(running && bist_done)) begin
+        sweep_bist_probe_last = cycle;
+      end
+    end
+    u_score.bist_quiet = 0;
+    if (running && bist_done) begin
+      sweep_bist_done = cycle;
+    end else begin
+      check_fail("timed out waiting for bist_done in a sweep-start case");
+    end
+    sweep_bist_watching = 0;
+  endtask
+
+  // Range in quarter 'part' of the sweep data, written back from the L1
+  task automatic sweep_case_range(int part);
+    int length;
+    int stored;
+
+    length = $urandom_range(240, 80);
+    sweep_first = GRANULE_W'(cfg(CFG_SWEEP_START) >> 4) + GRANULE_W'(part * 256) + GRANULE_W'($urandom_range(256 - length));
+    sweep_stop = sweep_first + GRANULE_W'(length);
+    sweep_setting = $sformatf("granules %h to %h", sweep_first, sweep_stop);
+
+    // Two revoked untagged granules get their tags by capability stores
+    stored = 0;
+    for (logic [GRANULE_W-1:0] granule = sweep_first; granule < sweep_stop && stored < 2; granule++) begin
+      logic [63:0] revoked;
+      logic [63:0] tags;
+      revoked = revoked_line(38'(granule >> 6));
+      tags = truth_line(38'(granule >> 6));
+      if (revoked[granule[5:0]] && !tags[granule[5:0]]) begin
+        set_tag_by_store(38'(granule >> 6), int'(granule[5:0]));
+        stored++;
+      end
+    end
+
+    // Software writes the range back from the L1 before the start
+    for (logic [37:0] index = 38'(sweep_first >> 6); index <= 38'((sweep_stop - 1) >> 6); index++) begin
+      `WAIT_FOR(u_l1.tag_line_absent(index), 4000, "the L1 to write back the range")
+    end
+    wait_tags_quiet(4000);
+
+    sweep_expected = 0;
+    for (logic [37:0] index = 38'(sweep_first >> 6); index <= 38'((sweep_stop - 1) >> 6); index++) begin
+      sweep_expected += $countones(truth_line(index) & revoked_line(index) & granule_mask(index, sweep_first, sweep_stop));
+    end
+    if (stored < 2 || sweep_expected == 0) begin
+      check_fail($sformatf("sweep-start case not set up: %0d tags stored, %0d revoked tagged granules (%s)", stored, sweep_expected, sweep_setting));
+    end
+    sweep_clears_taken.delete();
+  endtask
+
+  task automatic sweep_case_bounds();
+    reg_write(REG_SWEEP_START, 64'({sweep_first, 4'd0}));
+    reg_write(REG_SWEEP_END, 64'({sweep_stop, 4'd0}));
+    reg_expect(REG_SWEEP_START, 64'hffff_ffff_ffff, 64'({sweep_first, 4'd0}));
+    reg_expect(REG_SWEEP_END, 64'hffff_ffff_ffff, 64'({sweep_stop, 4'd0}));
+  endtask
+
+  // STATUS, the start and STATUS again, back to back. Bit 0 reads 1 only
+  // in a walk and bit 2 only during a BIST run, so the two reads place
+  // the write.
+  task automatic sweep_case_start(bit in_walk, bit in_bist, output longint written, output longint acknowledged);
+    logic [63:0] status_before;
+    logic [63:0] status_after;
+
+    reg_read(REG_STATUS, status_before);
+    sweep_active = 1;
+    written = cycle + 1;
+    reg_write(REG_SWEEP_CTRL, 64'd1);
+    acknowledged = cycle;
+    reg_read(REG_STATUS, status_after);
+    if (!status_after[1]) begin
+      check_fail($sformatf("Specification, Registers: STATUS %h reads sweep busy 0 at cycle %0d, after a sweep start at cycle %0d (%s)",
+                           status_after, cycle, written, sweep_setting));
+    end
+
+    // The write fell in the phase of its case
+    if (in_walk && !(status_before[0] && status_after[0])) begin
+      check_fail($sformatf("sweep-start case not set up: STATUS %h before and %h after the write at cycle %0d, expected initialization busy in both (%s)",
+                           status_before, status_after, written, sweep_setting));
+    end
+    if (!in_walk && status_after[0]) begin
+      check_fail($sformatf("sweep-start case not set up: STATUS %h after the write at cycle %0d, expected initialization busy 0 (%s)",
+                           status_after, written, sweep_setting));
+    end
+    if (status_before[2] != in_bist || status_after[2] != in_bist) begin
+      check_fail($sformatf("sweep-start case not set up: STATUS %h before and %h after the write at cycle %0d, expected BIST busy %0d in both (%s)",
+                           status_before, status_after, written, in_bist, sweep_setting));
+    end
+  endtask
+
+  // Busy from the write until the L1 has taken the last clear. The block
+  // is released at bist_done, or after a reset when l2_prb_ready rises.
+  task automatic sweep_case_finish(bit after_reset, longint started, longint written, output longint read_cycle, output int reads,
+                                   output logic [63:0] control);
+    int  missing;
+    bit  released;
+    bit  count_failed;
+
+    reads = 0;
+    count_failed = 0;
+    do begin
+      reg_read(REG_SWEEP_CTRL, control);
+      read_cycle = cycle;
+      reads++;
+      released = after_reset ? l2_prb_ready : bist_done;
+
+      // The count read in this cycle was set at the last edge, before the release
+      if (control[0] && !released && int'(control[63:32]) != sweep_previous && !count_failed) begin
+        check_fail($sformatf("Specification, Registers: SWEEP_CTRL reads count %0d at cycle %0d before the release, expected the previous count %0d (bits 63:32 keep the previous sweep's count until it begins) (%s)",
+                             control[63:32], read_cycle, sweep_previous, sweep_setting));
+        count_failed = 1;
+      end
+    end while (control[0] && read_cycle < started + 60000);
+
+    // The status read in this cycle was set at the last edge
+    if (control[0]) begin
+      check_fail($sformatf("sweep still busy %0d cycles after the case began (%s)", read_cycle - started, sweep_setting));
+    end else begin
+      missing = 0;
+      for (logic [37:0] index = 38'(sweep_first >> 6); index <= 38'((sweep_stop - 1) >> 6); index++) begin
+        logic [63:0] taken;
+        taken = sweep_clears_taken.exists(index) ? sweep_clears_taken[index] : '0;
+        missing += $countones(truth_line(index) & revoked_line(index) & granule_mask(index, sweep_first, sweep_stop) & ~taken);
+      end
+      if (!released && !after_reset) begin
+        check_fail($sformatf("Specification, Sweep: SWEEP_CTRL reads busy 0 at cycle %0d, %0d cycles after the BIST start and before bist_done, for a sweep started at cycle %0d (the start runs after the release) (%s)",
+                             read_cycle, read_cycle - started, written, sweep_setting));
+      end
+      if (!released && after_reset) begin
+        check_fail($sformatf("Interface, Requests that meet: SWEEP_CTRL reads busy 0 at cycle %0d, %0d cycles after the reset and before l2_prb_ready rose at the release, for a sweep started at cycle %0d in the walk (the start runs after the release) (%s)",
+                             read_cycle, read_cycle - started, written, sweep_setting));
+      end
+      if (missing != 0) begin
+        check_fail($sformatf("Interface, Requests that meet: SWEEP_CTRL reads busy 0 at cycle %0d before the L1 has taken the clears of %0d of %0d revoked tagged granules (completion is reported after the L1 has taken the last clear) (%s)",
+                             read_cycle, missing, sweep_expected, sweep_setting));
+      end
+      if (int'(control[63:32]) != sweep_expected) begin
+        check_fail($sformatf("Specification, Sweep: sweep started during the BIST run or the walk cleared %0d tags, expected %0d (%s)",
+                             control[63:32], sweep_expected, sweep_setting));
+      end
+    end
+    sweep_previous = int'(control[63:32]);
+  endtask
+
+  // Tag table in memory after TC_FLUSH
+  task automatic sweep_case_memory();
+    tc_flush();
+    for (logic [37:0] index = 38'(sweep_first >> 6); index <= 38'((sweep_stop - 1) >> 6); index++) begin
+      logic [63:0] cleared;
+      logic [63:0] expected;
+      cleared = revoked_line(index) & granule_mask(index, sweep_first, sweep_stop);
+      expected = truth_line(index) & ~cleared;
+      if (memory_line(index) != expected) begin
+        check_fail($sformatf("Interface, Requests that meet: tag line %h in memory %h after TC_FLUSH, expected %h, revoked tags left %h, other tags changed %h (every tag the sweep clears reaches the tag table) (%s)",
+                             index, memory_line(index), expected, memory_line(index) & cleared,
+                             (memory_line(index) ^ truth_line(index)) & ~cleared, sweep_setting));
+      end
+      tag_truth[index] = expected;
+    end
+    void'(compare_tag_table());
+    sweep_active = 0;
+  endtask
+
+  // Part 0 writes in the drain, 1 in March C-, 2 in the walk after it
+  task automatic sweep_bist_case(string name, int part, int earliest, int latest);
+    logic [63:0] control;
+    logic [63:0] value;
+    int          offset;
+    int          reads;
+    longint      started;
+    longint      fall;
+    longint      written;
+    longint      acknowledged;
+    longint      read_cycle;
+
+    sweep_case_range(part);
+    offset = $urandom_range(latest, earliest);
+    if (part == 0) begin
+      sweep_setting = $sformatf("case %s, %s, SWEEP_CTRL written %0d cycles after the BIST start", name, sweep_setting, offset);
+    end else if (part == 1) begin
+      sweep_setting = $sformatf("case %s, %s, SWEEP_CTRL written %0d cycles after l2_prb_ready fell", name, sweep_setting, offset);
+    end else begin
+      sweep_setting = $sformatf("case %s, %s, SWEEP_CTRL written %0d cycles into the walk", name, sweep_setting, offset);
+    end
+    sweep_case_bounds();
+    u_score.bist_quiet_violation = 0;
+
+    // Pin start in cycle n
+    @(negedge clk);
+    bist_start = 1;
+    started = cycle;
+    sweep_bist_watching = 1;
+    fork
+      watch_sweep_bist();
+    join_none
+    @(negedge clk);
+    bist_start = 0;
+
+    // Case A counts from the start, B and C from the fall of l2_prb_ready.
+    // The walk begins 5,122 cycles after the fall.
+    fall = -1;
+    if (part != 0) begin
+      `WAIT_FOR(!l2_prb_ready, 4000, "l2_prb_ready to fall for March C-")
+      fall = cycle;
+    end
+    if (part == 0) begin
+      step(int'(started + offset - 4 - cycle));
+    end else if (part == 1) begin
+      step(int'(fall + offset - 4 - cycle));
+    end else begin
+      step(int'(fall + 5122 + offset - 4 - cycle));
+    end
+    sweep_case_start(part == 2, 1, written, acknowledged);
+    sweep_case_finish(0, started, written, read_cycle, reads, control);
+    `WAIT_FOR(!sweep_bist_watching, 60000, "the BIST run of a sweep-start case to end")
+    $display("note: case %s: BIST started at cycle %0d, SWEEP_CTRL write at cycle %0d (n + %0d) acknowledged at %0d, l2_prb_ready last high at n + %0d, bist_done at n + %0d",
+             name, started, written, written - started, acknowledged, sweep_bist_probe_last - started, sweep_bist_done - started);
+    $display("note: case %s: busy 0 read at cycle %0d (n + %0d) after %0d reads, %0d tags cleared, expected %0d, range %0d granules",
+             name, read_cycle, read_cycle - started, reads, control[63:32], sweep_expected, sweep_stop - sweep_first);
+
+    // The write fell in the phase of its case
+    if (part == 0 && written > sweep_bist_probe_last) begin
+      check_fail($sformatf("sweep-start case not set up: write at cycle %0d, after March C- began (l2_prb_ready last high at %0d) (%s)",
+                           written, sweep_bist_probe_last, sweep_setting));
+    end
+    if (part != 0 && (fall != sweep_bist_probe_last + 1 || written <= fall || sweep_bist_done < 0 || acknowledged >= sweep_bist_done)) begin
+      check_fail($sformatf("sweep-start case not set up: write at cycle %0d, acknowledged at %0d, outside March C- and the walk (l2_prb_ready fell at %0d, last high at %0d, bist_done at %0d) (%s)",
+                           written, acknowledged, fall, sweep_bist_probe_last, sweep_bist_done, sweep_setting));
+    end
+
+    // BIST passes and the block stayed quiet
+    if (u_score.bist_quiet_violation != 0 && u_score.bist_quiet_violation < sweep_bist_done - 16) begin
+      check_fail($sformatf("readies high or fill hold low during BIST at cycle %0d (%s)", u_score.bist_quiet_violation, sweep_setting));
+    end
+    if (bist_fail != '0) begin
+      check_fail($sformatf("bist_fail %b, expected 0 (%s)", bist_fail, sweep_setting));
+    end
+    reg_read(REG_BIST_CTRL, value);
+    if (value[0] || !value[1] || !value[2]) begin
+      check_fail($sformatf("REG_BIST_CTRL %h after BIST (%s)", value, sweep_setting));
+    end
+    sweep_case_memory();
+  endtask
+
+  // Case D. The reset discards the tag cache, so the range is flushed
+  // first and the tag table in memory holds its truth. The configuration
+  // registers reset to zero, and those that the sweep reads are written in
+  // the walk. ASID and PT_ROOT drain, so they are acknowledged only after
+  // the walk and are written once the sweep has completed.
+  task automatic sweep_reset_case();
+    logic [63:0] control;
+    int          length;
+    int          offset;
+    int          reads;
+    int          stale;
+    longint      started;
+    longint      written;
+    longint      acknowledged;
+    longint      read_cycle;
+
+    sweep_case_range(3);
+    length = $urandom_range(15, 5);
+    offset = $urandom_range(236, 60);
+    sweep_setting = $sformatf("case D, %s, reset %0d cycles, SWEEP_CTRL written %0d cycles into the walk", sweep_setting, length, offset);
+
+    // Tag lines of the range clean before the reset
+    tc_flush();
+    `WAIT_FOR(u_l2.outstanding() == 0 && !u_l2.probe_busy(), 4000, "L2 reads and probes to finish before the reset")
+    stale = 0;
+    for (logic [37:0] index = 38'(sweep_first >> 6); index <= 38'((sweep_stop - 1) >> 6); index++) begin
+      stale += memory_line(index) != truth_line(index);
+    end
+    if (stale != 0) begin
+      check_fail($sformatf("sweep-start case not set up: %0d tag lines of the range differ in memory after TC_FLUSH (%s)", stale, sweep_setting));
+    end
+
+    // Reset of the block alone; the L1 and the L2 keep their state
+    u_l1.kept_at_reset = 1;
+    u_fill.kept_at_reset = 1;
+    reset_command = 1;
+    step(length);
+    truth_from_memory();
+    reset_command = 0;
+    started = cycle + 1;
+
+    // Configuration for the sweep, then the range, in the walk
+    reg_write(REG_BITMAP_BASE, cfg(CFG_BITMAP_BASE));
+    reg_write(REG_REGION_BASE, cfg(CFG_REGION_BASE));
+    reg_write(REG_REGION_SIZE, cfg(CFG_REGION_SIZE));
+    sweep_case_bounds();
+    if (cycle + 4 > started + offset) begin
+      check_fail($sformatf("sweep-start case not set up: configuration written by cycle %0d, after the drawn start (%s)", cycle, sweep_setting));
+    end
+
+    // The start in the walk
+    step(int'(started + offset - 4 - cycle));
+    sweep_previous = 0;
+    sweep_case_start(1, 0, written, acknowledged);
+    sweep_case_finish(1, started, written, read_cycle, reads, control);
+    $display("note: case D: reset of %0d cycles released at cycle %0d, SWEEP_CTRL write at cycle %0d (n + %0d) acknowledged at %0d",
+             length, started, written, written - started, acknowledged);
+    $display("note: case D: busy 0 read at cycle %0d (n + %0d) after %0d reads, %0d tags cleared, expected %0d, range %0d granules",
+             read_cycle, read_cycle - started, reads, control[63:32], sweep_expected, sweep_stop - sweep_first);
+
+    // The rest of the configuration
+    configure();
+    u_l1.kept_at_reset = 0;
+    u_fill.kept_at_reset = 0;
+    sweep_case_memory();
+  endtask
+
+  // Cases A to D on disjoint ranges, at the end of test=bist_reg
+  task automatic sweep_start_cases();
+    u_l1.upd_ready_percent = 50;
+    sweep_bist_case("A", 0, 30, 1950);
+    sweep_bist_case("B", 1, 4, 5100);
+    sweep_bist_case("C", 2, 4, 236);
+    sweep_reset_case();
   endtask
 
   // Fills at a 1 KB stride, missing the tag cache every cycle

@@ -46,8 +46,8 @@ TAG_CACHE_KEEP="u_control.* -u_control.u_* u_tag_cache.idle u_tag_cache.u_wb_buf
 # no kept registers the miter cuts the data registers; a list of kept
 # registers cuts all others (tests/formal/mutant_miter.tcl).
 MUTANTS="
-18          | op_pipe_env   | rtl/dmmu_op_pipe.sv      | 192 | refill_accept && refill_fault | refill_fault | 1'b1 | PASS |
-18-control  | op_pipe_env   | rtl/dmmu_op_pipe.sv      | 192 | refill_accept && refill_fault | refill_fault | 1'b0 | FAIL |
+17          | op_pipe_env   | rtl/dmmu_op_pipe.sv      | 192 | refill_accept && refill_fault | refill_fault | 1'b1 | PASS |
+17-control  | op_pipe_env   | rtl/dmmu_op_pipe.sv      | 192 | refill_accept && refill_fault | refill_fault | 1'b0 | FAIL |
 100         | tag_cache_env | rtl/dmmu_tc_wb_buffer.sv | 413 | !input_valid                  | input_valid  | 1'b0 | PASS | $TAG_CACHE_KEEP
 100-control | tag_cache_env | rtl/dmmu_tc_wb_buffer.sv | 363 | !accept                       | accept       | 1'b0 | FAIL | $TAG_CACHE_KEEP
 "

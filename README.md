@@ -275,15 +275,15 @@ lists the second and third.
   (five ``l1t_wb_line`` port nets in round 1 of S12, two nets in round 1 of S13), which are routed again
   with the touched nets. Which repair step marks them changed was not
   traced (W3).
-- Mutants 18 and 100 survive in sign-off's mutants check, which does not
+- Mutants 17 and 100 survive in sign-off's mutants check, which does not
   read proofs. `make mutant-proofs` proves both equivalent to the RTL,
-  the proof of 18 under the pipe's asserted rule that a DTLB flush comes
+  the proof of 17 under the pipe's asserted rule that a DTLB flush comes
   only while the pipe is idle (runs/bench_closure.rst, run T5). Both
   proofs pass on the mended RTL, and both control mutants fail (T8).
-- A sweep start written to SWEEP_CTRL during a BIST run's March phase or
-  walk is acknowledged and then dropped, since the initialization signal
-  holds the sweep engine idle. No document states this, and no test covers
-  it (found by reading the RTL).
+- The sweep-start cases of ``bist_reg`` (T9) do not cover a start during a
+  run started through BIST_CTRL, during the walk after a power-on reset, or
+  in the first 4 and last 20 cycles of the walk after a run. Cases B and C
+  rest on a probe-free BIST run.
 - The bench's L1 model does not judge updates that leave during a power-on
   reset, and the probe cases of ``bist_reg`` and ``bist_pin`` rest on a
   probe-free BIST run repeating exactly, which the bench checks (T6).

@@ -69,9 +69,9 @@ port takes its place.
 Outline and orientation
 =======================
 
-The block is a rectangle of 277.426 um by 186.284 um (51,680 um2), with its
+The block is a rectangle of 277.455 um by 186.303 um (51,691 um2), with its
 origin at the south-west corner. The core is inset by 2.052 um on the
-west, 2.026 um on the east, 2.160 um on the south and 2.144 um on the
+west, 2.001 um on the east, 2.160 um on the south and 2.163 um on the
 north. The block is placed unrotated (R0), with its west edge toward the
 AGUs and the register file, its north edge toward the L1 data cache and its
 south edge toward the L2 and the page walker. A mirrored or rotated block

@@ -686,7 +686,7 @@ Pin placement
 Edges and order
 ---------------
 
-The block is 277.426 um wide and 186.284 um high, with its origin at the
+The block is 277.455 um wide and 186.303 um high, with its origin at the
 south-west corner. Pins stand on the west, north and south edges, and none on
 the east edge. West pins use M4 and M6, north and south pins M5 and M7, with
 consecutive pins of an interface on alternate layers. Each pin is 0.200 um
@@ -701,10 +701,10 @@ Interfaces along the edges
 --------------------------
 
 The next table gives each interface's place on the edges, as placed in run
-F1. Run S14, the placement of the present RTL, kept every pin on its
-edge and on its layer. It moved 2,256 of the 3,091 pins
-by at most 0.83 um along the edge, and 820 pins changed places with
-neighbours up to five places away. doc/pin_order.csv is the table of S14.
+F1. Run S15, the placement of the present RTL, kept every pin on the
+edge and the layer of S14. It moved 1,940 of the 3,091 pins by at most
+1.66 um along the edge, and 830 pins changed places with neighbours up to
+five places away. doc/pin_order.csv is the table of S15.
 Ranges are the pin centres along the edge (y on the west edge, x on the
 north and south edges). The pitch is the mean spacing of the interface's
 pins on one layer, with the smallest spacing in parentheses. West rows run

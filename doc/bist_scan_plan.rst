@@ -26,10 +26,10 @@ March C- runs up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0 and up r0
 over 256 addresses, with a solid and then a checkerboard background, which
 alternates by column and by address bit 0. The 64-word macros ignore
 addresses 64 and up. The engine takes 5,378 cycles. From start to
-``bist_done`` the bench measures 7,559 cycles in mid-traffic (run S12,
+``bist_done`` the bench measures 7,557 cycles in mid-traffic (run S15,
 ``test=bist_reg``), 9.45 us at 800 MHz. With idle ports both starts take
-7,469 cycles on the RTL (run BF2) and 7,469 on the final netlist of run
-S12 (run BG5). The limit is 50,000 cycles.
+7,469 cycles on the RTL and 7,469 on the final netlist of run S15
+(``make bist-gate``). The limit is 50,000 cycles.
 
 ``bist_done`` stays high until the next start is accepted. ``bist_fail``
 and BIST_FAIL (0x11) hold one bit per macro, 1 for a fail, as the next table

@@ -281,7 +281,7 @@ through 16 chains of at most 681 flops (Stallion-DMMU BIST and Scan Plan).
 A BIST run starts on a rising edge of ``bist_start``, which is synchronous
 to ``clk``, or through the register port. The block raises
 ``l2_fill_hold`` and quiets its ports by itself. ``bist_done`` rises after
-7,559 cycles in mid-traffic (run S12, bench), and ``bist_fail`` then holds one bit
+7,557 cycles in mid-traffic (run S15, bench), and ``bist_fail`` then holds one bit
 per macro, 14 bits in all.
 
 SRAM macros and estimates

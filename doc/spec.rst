@@ -805,8 +805,8 @@ SWEEP_CTRL reads busy from the start until it has completed. A run keeps the con
 ``bist_fail`` report the result, and BIST_CTRL and BIST_FAIL hold it until
 the next start. The engine takes 5,378 cycles: 5,120 March operations, two
 idle cycles at the background changes and the 256-cycle walk. From start to
-``bist_done`` the bench measures 7,559 cycles with 14 macros (run
-``test=bist_reg``), against the limit of 50,000.
+``bist_done`` the bench measures 7,557 cycles with 14 macros (run
+S15, ``test=bist_reg``), against the limit of 50,000.
 
 Scan
 ----

@@ -12,94 +12,73 @@ four tags with each line fill. A sweep engine clears revoked tags. The L2's
 macro has a BIST collar, and the flops are scanned. The block is flat in ASAP7
 at 800 MHz.
 
-![Routed layout, run S14](runs/layout_s14.png)
+![Routed layout, run S15](runs/layout_s15.png)
 
-The picture shows the GDS of run S14, M4 to M7 only: M4 blue, M5 red, M6
+The picture shows the GDS of run S15, M4 to M7 only: M4 blue, M5 red, M6
 green, M7 orange. The fill bus runs north-south through the corridor at 58%
 of the width.
 
-Run S14 is the present RTL (commit 77464ce) from a clean clone through
-sign-off. It carries the mends of run T6: a stale L2 fill taken after a
-reset of the block alone, probes never acknowledged around a BIST run's
-March phase or a block reset, fill-bus lines and tag messages lost at a
-block reset, and a sweep that reported completion early. TAG_BASE keeps
-its value through a reset of the block alone. S14's sign-off command gave
-a pass to every check that had finished when this text was written
-(setup and hold in every mode and corner, LVS, IR drop, power,
-equivalence, gate-level simulation, coverage and mutants among them),
-apart from two left open under signoff/pending with the kind of marker
-that S13 had: routing (223 corner-spacing markers, 107 on M2 and 116 on
-M3) and drc (40 M2.S.6 and 43 M3.S.6 in the sampled windows). Its last
-checks (exceptions, constrained, clocks, sdc) and the project's checks
-had not finished, so the table below still gives S13's figures (RTL of commit
-c0d9863) except where a row names S14, T8 or P28. runs/runs.rst holds the
-S14 record.
-
-The latest whole run is S13, ``make signoff RECORD=--record JOBS=14`` in a
-clean clone of commit 8bfc1f5 with an empty build folder (3 h 28 min).
-The design is not signed off. S13's verdict is SIGNOFF OPEN with 26 checks
-passed and two open under signoff/pending: routing (197 corner-spacing
-markers) and drc (21 M2.S.6 and 53 M3.S.6 in the sampled windows). Every
-marker lies between a wire that the ECO routed and a wire that its scratch
-route held as fixed metal (run D1). Slack passes in every mode and corner
-(setup +14.8 ps at SS, hold +3.3 ps at SS and +2.2 ps at FF), and so do
-electrical, clocks, LVS, IR drop (1.51%), power, equivalence and
-gate-level simulation. Of the project's checks only the register skew
-misses: 60.6 ps at SS and 60.1 ps at FF against 60 ps, listed in
-signoff/pending. Every macro lies in its clock window. Each of the two
-open items has missed three or more changes made at its traced cause
-(runs D1, E14 and E15 for the corner spacing; K1, K5 and K7 to K10 for the
-skew). The commits from 8bfc1f5 to 2d05560 change only runs/, the README
-and the text of signoff/pending. Later commits mend the RTL (T6). Release 1.0 (commit e6f6860) was built by the
-earlier run S12, described below.
+The RTL was frozen at commit 287a40a for run S15, which took it from a
+clean clone through the flow, the sign-off command and the project's
+checks (runs/runs.rst). The design is not signed off. The sign-off command gave SIGNOFF OPEN: 26
+checks pass, and routing and drc are open under signoff/pending on the
+corner spacing of the ECO's routes (397 markers in the routing check, 101
+M2.S.6 and 110 M3.S.6 in the sampled DRC windows). Setup and hold are met
+in every mode and corner, and LVS, IR drop, power, equivalence, rtl,
+gate-level simulation, coverage and mutants pass. Of the project's checks
+only the clock check misses, on the register skew (77.4 ps at SS, 76.9 ps
+at FF, against 60 ps) and on three DTLB macros' clock windows at FF, also
+in signoff/pending. Each open item has missed three or more changes made
+at its traced cause, apart from the macro windows at FF, whose cause was
+not traced. The Status section lists them.
 
 ## Targets and results
 
 The table gives each target of the requirements with the figure measured
-and the run that produced it (runs/runs.rst). S13 is the flow of commit
-8bfc1f5 from a clean clone through sign-off and the project's checks
-(runs/s13_signoff.txt, runs/s13_figures.txt, runs/signoff.csv). Its
-synthesis gave S10's netlist, and every sign-off figure equals S11's, the
-ECO of that route, apart from run times. Rows that name another run give
-a figure that S13 did not measure again: P9 is a placement run, BF2 the
-bench with a stuck bit in each macro, T5 the mutant proofs, D1 the
-diagnosis of the corner spacing, and P20 and P22 CI runs.
+and the run that produced it (runs/runs.rst). S15 is the flow of commit
+8bfc1f5 on the RTL of 287a40a, with the sign-off command and the project's
+checks run on its final database with the bench of commit 20fcbbb
+(runs/s15_signoff.txt, runs/s15_figures.txt, runs/signoff.csv). Rows that
+name another run give a figure that S15 did not measure again: P9 is a
+placement run, BF2 the bench with a stuck bit in each macro, T9 the bench
+and mutant proofs of the present RTL, D1 the diagnosis of the corner
+spacing, and P29 the CI run of the present commit's parent.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, setup at SS with OCV | 1.25 ns | met: +14.8 ps (func and bist); shift met | S13 |
-| Hold, 10 ps uncertainty | met at every corner | met: +3.3 ps SS, +6.9 ps TT, +2.2 ps FF | S13 |
-| Registers at ports near the mean clock | 62.5 ps | 34.9 ps at worst | S13 |
-| Register clock skew (project check) | 60 ps | 60.6 ps SS, 60.1 ps FF, pending (S12: 62.0 and 51.6 ps) | S13, `make clock-check` |
-| Macro clock windows (DR-12, project check) | early macros 10 to 80 ps before the mean, bitmaps within 40 ps | met at SS and FF (S12 missed on two L2 TLB ways, W7) | S13, `make clock-check` |
-| Clock-pin slew | 60 ps | 33.1 ps at worst (clocks passes) | S13 |
-| Data slew | 0.32 ns | met at SS, TT and FF (electrical passes) | S13 |
-| Operations on TLB hits | 2 per cycle | 2.000 | S13, bench `test=workload` |
-| Operation to address and fault | at most 5 cycles | 4 | S13 |
-| Capability-load data to result | at most 5 cycles | 4 | S13 |
-| BIST, start to done | at most 50,000 cycles | 7,559 | S13, bench `test=bist_reg` |
-| BIST reaches every macro | 14 macros (TC_WAYS 2) | a stuck bit in each macro sets only its fail bit; both starts pass on the netlist of S13 (7,469 cycles) | BF2, BG6 |
-| Starting utilization | 53% | 52.1% at the start of placement by the floorplan check (passes); 53.5% with buffers out, as the plan counts (P9) | S13, P9 |
-| Outline | 3:2, east-west | core 273.35 x 181.98 um (1.502:1), die 277.43 x 186.28 um (51,680 um2, goal at most 52,200) | S13 |
-| Scan | at most 16 chains of 800 flops | 16 chains, longest 681; all 16 flush through S13's netlist | S13, `make scan-flush-final` |
-| Cells | about 50,000 | 73,530 placed in the final database | S13 |
-| SLVT share | at most 35% of cells | 8.5% | S13, `make vt-mix` |
-| Hold cells | counted | 2,960 after the tree and 817 after global route (S12: 883 and 373) | S13 |
-| Signal layers | M1 to M7 | M1 to M7; M8 and M9 carry only power | S13 |
-| Static IR drop | 2% per rail | 1.51% at worst | S13 |
-| Power, workload at TT | none | 73.2 mW, 59.1 mW of it the macros' assumed power | S13 |
-| Coverage | 90% of lines and branches | 99.10% and 98.23% on the mended RTL (S13: 99.25% and 98.34%) | P28 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 on the mended RTL; survivors 18 and 100 proved equivalent to it by `make mutant-proofs` | T8 |
-| Netlist against RTL and synthesis | proved equal | equiv and rtl pass on the final netlist | S13 |
-| Gate-level simulation | every run, random and all-ones starts | 24 of 24 pass (S13); 12 of 12 on the synthesized netlist of the mended RTL, no final netlist yet (T7) | S13, T7 |
-| Structure and crossings | clean | pass | S13 |
-| Routing | clean | 223 corner-spacing markers (107 M2, 116 M3) between ECO-routed and held wires, pending (S13: 197); R8 without the ECO passes | S14, D1 |
-| DRC, LVS | clean | LVS passes; DRC: 40 M2.S.6 and 43 M3.S.6 in the sampled windows, pending (S13: 21 and 53) | S14 |
-| Antennas | clean | the kit has no antenna rules | S13 |
-| Detailed route, time and memory | within one session | 1 h 11 min 21 s, 35.5 GB on 11 threads, no marker left (R12) | S13 |
-| ECO route of the touched nets | within one session | three rounds in 45 min 29 s, no router marker left after the last attempt of each round (E24) | S13 |
-| Whole run from a clean checkout | outside CI | 3 h 28 min | S13 |
-| CI | about 20 minutes | 12 min 5 s alone (P20); 14 min 30 s on four cores beside an ECO stage (P22, commit cd12b4f); 19 min 0 s on four cores beside a detailed route (P25); 15 min 15 s alone (P26, commit bda7f35); 23 min 23 s beside a global route and a gate-level simulation (P28, commit 3e5c22a) | P20, P22, P25, P26, P28 |
+| Clock, setup at SS with OCV | 1.25 ns | met: +15.7 ps (func and bist); shift met | S15 |
+| Hold, 10 ps uncertainty | met at every corner | met: +5.8 ps SS, +8.9 ps TT, +5.1 ps FF | S15 |
+| Registers at ports near the mean clock | 62.5 ps | 49.7 ps at worst | S15 |
+| Register clock skew (project check) | 60 ps | 77.4 ps SS, 76.9 ps FF, pending | S15, `make clock-check` |
+| Macro clock windows (DR-12, project check) | early macros 10 to 80 ps before the mean, bitmaps within 40 ps | met at SS; at FF three DTLB macros miss (-8.0, -5.3 and +0.1 ps), pending | S15, `make clock-check` |
+| Clock-pin slew | 60 ps | 30.7 ps at worst (clocks passes) | S15 |
+| Data slew | 0.32 ns | met at SS, TT and FF (electrical passes) | S15 |
+| Operations on TLB hits | 2 per cycle | 2.000 | S15, bench `test=workload` |
+| Operation to address and fault | at most 5 cycles | 4 | S15 |
+| Capability-load data to result | at most 5 cycles | 4 | S15 |
+| BIST, start to done | at most 50,000 cycles | 7,557 | S15, bench `test=bist_reg` |
+| BIST reaches every macro | 14 macros (TC_WAYS 2) | a stuck bit in each macro sets only its fail bit (BF2); both starts pass on the final netlist of S15 (7,469 cycles), and a planted fault sets only its bit | BF2, S15 |
+| Starting utilization | 53% | 52.1% at the start of placement by the floorplan check (passes); 53.5% with buffers out, as the plan counts (P9) | S15, P9 |
+| Outline | 3:2, east-west | core 273.40 x 181.98 um (1.502:1), die 277.46 x 186.30 um (51,691 um2, goal at most 52,200) | S15 |
+| Scan | at most 16 chains of 800 flops | 16 chains, longest 682; all 16 flush through S15's netlist | S15, `make scan-flush-final` |
+| Cells | about 50,000 | 73,426 in the final database | S15 |
+| SLVT share | at most 35% of cells | 7.9% | S15, `make vt-mix` |
+| Hold cells | counted | 2,808 after the tree and 3,526 after global route | S15 |
+| Signal layers | M1 to M7 | M1 to M7; M8 and M9 carry only power | S15 |
+| Static IR drop | 2% per rail | 1.52% at worst | S15 |
+| Power, workload at TT | none | 73.2 mW, 59.1 mW of it the macros' assumed power | S15 |
+| Coverage | 90% of lines and branches | 99.10% of lines and 98.24% of branches | S15 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; survivors 17 and 100 proved equivalent to the RTL by `make mutant-proofs` | S15, T9 |
+| Netlist against RTL and synthesis | proved equal | equiv and rtl pass on the final netlist | S15 |
+| Gate-level simulation | every run, random and all-ones starts | 24 of 24 pass | S15 |
+| Structure and crossings | clean | pass | S15 |
+| Routing | clean | 397 corner-spacing markers (174 M2, 222 M3, 1 M4) between ECO-routed and held wires, pending; R8 without the ECO passes | S15, D1 |
+| DRC, LVS | clean | LVS passes; DRC: 101 M2.S.6 and 110 M3.S.6 in the sampled windows, pending | S15 |
+| Antennas | clean | the kit has no antenna rules | S15 |
+| Detailed route, time and memory | within one session | 2 h 19 min 28 s, 34.8 GB on 11 threads, no marker left (R14) | S15 |
+| ECO route of the touched nets | within one session | three rounds in 2 h 4 min, no router marker left after the last attempt of each round (E26) | S15 |
+| Whole run from a clean checkout | outside CI | 5 h 40 min to the final database, then 47 min for the sign-off command and the project's checks side by side | S15 |
+| CI | about 20 minutes | 31 min 6 s on four cores beside a detailed route (P29, commit 20fcbbb); 12 min 5 s alone on an earlier commit (P20) | P29, P20 |
 
 ## Release 1.0
 
@@ -135,7 +114,7 @@ specification and doc/pin_order.csv the pin order.
 
 - The corner spacing of the ECO's routes, the register skew at SS and
   the clock windows of two L2 TLB macros miss on S12. The Status section
-  gives the later run S13, in which the macro windows are met.
+  gives the later run S15.
 - The SRAM macros have a typical-only timing view, which serves every
   corner, so every slack of a path through a macro, the timing models'
   clock arrivals at the macros, the power and the IR drop are estimates.
@@ -206,52 +185,37 @@ the targets that it does not measure.
 
 ## Status
 
-Closed: full-size RTL of every unit, frozen at commit c0d9863 for the
-layout of S13 and mended since (T6); the twelve-run
-bench with the reference model's vectors; coverage and mutants in CI; two
-Murphi models; constraints for the func, bist and shift modes; the flow from
-a clean checkout to a fully routed database with no router marker (R8 to
-R12) and its GDS; the ECO stage that repairs setup, hold and slew on the
+Closed: full-size RTL of every unit, frozen at commit 287a40a for the
+layout of S15; the twelve-run bench with the reference model's vectors and
+the directed cases of T8 and T9; coverage and mutants in CI; two Murphi
+models; constraints for the func, bist and shift modes; the flow from a
+clean checkout to a fully routed database with no router marker (R8 to
+R14) and its GDS; the ECO stage that repairs setup, hold and slew on the
 extracted route in three rounds; the whole sign-off run in every mode at
-SS, TT and FF with setup and hold met (S8, S11, S12, S13); LVS clean; IR
+SS, TT and FF with setup and hold met (S8, S11 to S15); LVS clean; IR
 drop, power, equivalence, gate-level simulation and crossings pass; the
-project's checks of utilization, floorplan, Vt mix, scan chains, scan flush,
-reset and the macro clock windows (S13), each seen to fail on a doctored
-input; BIST with a stuck bit in each of the 14 macros (BF2) and from both
-starts on the final netlist (BG5, BG6); the hand-off views and their checks; CI with the test and the flow side by
-side (P20, P22).
+project's checks of utilization, floorplan, Vt mix, scan chains, scan
+flush and reset, each seen to fail on a doctored input; BIST with a stuck
+bit in each of the 14 macros (BF2) and from both starts on the final
+netlist; the hand-off views and their checks; CI with the test and the
+flow side by side (P20, P29).
 
 Open, each with its figure and its cause in runs/runs.rst. signoff/pending
-lists the second and third.
+lists the first three.
 
-- The mended RTL of T6 went through the whole flow in S14 (detailed route
-  R13, ECO E25). Sign-off's slack, LVS, IR, power, equivalence, rtl,
-  gatesim, coverage and mutants checks pass on it; routing and drc hold the
-  corner-spacing markers below. Its last sign-off checks, its verdict and
-  the project's checks (register skew, macro windows, scan flush, reset,
-  BIST on the final netlist) were not finished in the session that ran
-  it. Rows of the target table that name S13 are of the RTL of commit
-  c0d9863.
-
-- Corner spacing on S14: 223 markers in sign-off's routing check (107 M2,
-  116 M3) and 83 in its sampled DRC windows (40 M2.S.6, 43 M3.S.6). All 223
-  name a net that the ECO routed (runs/s14_eco.txt).
-
-- Corner spacing on the ECO's routes: 197 markers in sign-off's routing
-  check and 74 in its sampled DRC windows on S13 (the fewest, 145 and 47,
-  on S12; S8: 327 and 111). Each lies between a wire that the ECO routed
-  and a wire that its scratch route held as special wiring, where the
-  detailed router does not judge the rule (D1). R8 without the ECO passes
-  the routing check. Three ways missed: the scratch route itself (E13,
-  E16), freeing the held nets around the markers (E14, stopped at a full
-  route's pace) and routing the named nets again on the merged design
-  (E15, 203 to 233 markers an attempt). A route of the touched nets among
-  routed neighbours, which the router judges, ran at a third of a full
-  route's pace in E1 and was not tried again.
-- Register clock skew is 60.6 ps at SS and 60.1 ps at FF on S13 against
-  the project's 60 ps (S12: 62.0 and 51.6 ps). Earlier routed misses are
-  F1 101.5 ps, F2 98.3 ps, F3 78.4 ps, R6 82.8 ps, S8 64.0 ps, R9 84.9 ps
-  and S10 60.8 ps at SS. The late ends sit behind tree nets whose far
+- Corner spacing on the ECO's routes: 397 markers in sign-off's routing check and 211 in its sampled DRC windows on S15 (the fewest, 145 and 47, on S12; S14: 223 and 83). Each lies between a wire
+  that the ECO routed and a wire that its scratch route held as special
+  wiring, where the detailed router does not judge the rule (D1). R8
+  without the ECO passes the routing check. Three ways missed: the scratch
+  route itself (E13, E16), freeing the held nets around the markers (E14,
+  stopped at a full route's pace) and routing the named nets again on the
+  merged design (E15, 203 to 233 markers an attempt). A route of the
+  touched nets among routed neighbours, which the router judges, ran at a
+  third of a full route's pace in E1 and was not tried again.
+- Register clock skew is 77.4 ps at SS and 76.9 ps at FF on S15 against
+  the project's 60 ps. Earlier routed misses at SS are F1 101.5 ps, F2
+  98.3 ps, F3 78.4 ps, R6 82.8 ps, S8 64.0 ps, R9 84.9 ps, S10 60.8 ps,
+  S12 62.0 ps and S13 60.6 ps. The late ends sit behind tree nets whose far
   loads see 120 to 150 ps of routed slew (W6, W8, S13), which the
   placement estimate that the clock-tree step balances against shows only
   in part. Changes made at the causes traced: the branch step (K1), the
@@ -261,25 +225,28 @@ lists the second and third.
   (K10) gave 56.9 ps at SS and 63.4 ps at FF on its extracted route. Each
   of K8 to K10 gains at one corner and loses at the other, since the tree
   is balanced at SS alone; balancing against both corners was not tried.
-  Sign-off's own clock checks pass.
-- The SRAM clock delay of commit 610e0c0 (K6) acted on no macro in S13,
-  whose macros were all within 12.2 ps of their targets on placement
-  parasitics, so no routed run has exercised it. On S12, without it, two
-  L2 TLB macros missed their windows (W7).
+  Why S15's tree ends 17 ps wider than S13's was not traced. Sign-off's
+  own clock checks pass.
+- At FF three DTLB macros sit outside their early clock window on S15
+  (-8.0, -5.3 and +0.1 ps from the mean against -80 to -10 ps), while every
+  macro is in its window at SS. Two of them hang on the delay net that the
+  SRAM clock delay of commit 610e0c0 (K6) inserted to reach their target
+  at SS, the first routed run in which it acted. The delay is set at SS
+  alone. The cause was not traced further.
 - The flow does not repeat exactly. Synthesis writes the assignment buffers
   of the span decoders in an order that changes from run to run, with the
-  same cells and connections (W4). S13 got S10's netlist and then
-  reproduced S10's route and S11's sign-off figures exactly, while S12 got
-  the other order and a different route.
-- The ECO session loses the wires of a few untouched nets in a round
-  (five ``l1t_wb_line`` port nets in round 1 of S12, two nets in round 1 of S13), which are routed again
-  with the touched nets. Which repair step marks them changed was not
-  traced (W3).
+  same cells and connections (W4), so each new RTL gives a new placement
+  and route.
+- The ECO session loses the wires of a few untouched nets in a round (two
+  nets in round 1 of S15), which are routed again with the touched nets.
+  Which repair step marks them changed was not traced (W3). The ECO stage
+  took 2 h 4 min on S15 (S13: 45 min), and its first round needed four
+  route attempts; why it slowed was not traced.
 - Mutants 17 and 100 survive in sign-off's mutants check, which does not
   read proofs. `make mutant-proofs` proves both equivalent to the RTL,
   the proof of 17 under the pipe's asserted rule that a DTLB flush comes
-  only while the pipe is idle (runs/bench_closure.rst, run T5). Both
-  proofs pass on the mended RTL, and both control mutants fail (T8).
+  only while the pipe is idle (runs/bench_closure.rst, run T5; T9 on the
+  present RTL).
 - The sweep-start cases of ``bist_reg`` (T9) do not cover a start during a
   run started through BIST_CTRL, during the walk after a power-on reset, or
   in the first 4 and last 20 cycles of the walk after a run. Cases B and C

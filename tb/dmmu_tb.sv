@@ -2223,6 +2223,77 @@ module dmmu_tb;
   endtask
 
   // Lines still pending from the resets in traffic are reported and given up
+  // Capability loads at full rate into a reset of the block alone
+  // (Interface, Requests that meet): both return paths take a load at each
+  // of the four edges before the one that samples rst_n low, so stages R1 to
+  // R3 of each path hold a load when the reset acts. Those loads and the
+  // queued ones are discarded and get no result: the scoreboard forgets
+  // them at the reset, and fails on a result with no load outstanding or
+  // out of order. The loads taken after the walk return in order. The loads
+  // are untagged, so none needs a bitmap line and none stops in R3.
+  localparam int STREAM_LOADS = 300;
+
+  task automatic reset_load_stream(int length);
+    cap_record_t record;
+    int          bubbles;
+    int          full_rate;
+    int          waited;
+    int          held [2];
+    int          accepted [2];
+    string       setting;
+    setting = $sformatf("load stream, reset %0d cycles", length);
+    bubbles = u_l1.cld_bubble_percent;
+    u_l1.cld_bubble_percent = 0;
+    for (int path = 0; path < 2; path++) begin
+      record = caps_directed[4 + path];
+      record[CAP_TAG] = 1'b0;
+      record[292] = 1'b0;
+      record[293] = 1'(path);
+      repeat (STREAM_LOADS) begin
+        u_l1.cld_push(path, record);
+      end
+    end
+
+    // Four edges in a row that take a load on both paths
+    full_rate = 0;
+    waited = 0;
+    while (full_rate < 4 && waited < 2000) begin
+      step(1);
+      waited++;
+      if (cld0_valid && cld0_ready && cld1_valid && cld1_ready) begin
+        full_rate++;
+      end else begin
+        full_rate = 0;
+      end
+    end
+    if (full_rate < 4) begin
+      check_fail($sformatf("bench: no four edges in a row took a load on both paths (%s)", setting));
+    end
+
+    // rst_n falls at the next edge, and the edge after it samples it low
+    reset_command = 1;
+    step(1);
+    for (int path = 0; path < 2; path++) begin
+      held[path] = u_score.cap_queue[path].size();
+      if (held[path] < 3) begin
+        check_fail($sformatf("bench: path %0d held %0d loads without a result when the reset acted, expected 3 or more (%s)",
+                             path, held[path], setting));
+      end
+    end
+    step(length - 1);
+    truth_from_memory();
+    reset_command = 0;
+    accepted[0] = u_l1.cld_accepted[0];
+    accepted[1] = u_l1.cld_accepted[1];
+    wait_init();
+    step(40);
+    configure();
+    drain(6000);
+    $display("note: %s: loads without a result when the reset acted %0d and %0d, taken after it %0d and %0d",
+             setting, held[0], held[1], u_l1.cld_accepted[0] - accepted[0], u_l1.cld_accepted[1] - accepted[1]);
+    u_l1.cld_bubble_percent = bubbles;
+  endtask
+
   task automatic settle_pending(int limit);
     logic [LINE_W-1:0] waiting [$];
     int                waited;
@@ -2260,6 +2331,8 @@ module dmmu_tb;
     reset_stale_fill();
     reset_fill_drain();
     reset_probe_sweep();
+    reset_load_stream(5);
+    reset_load_stream(15);
   endtask
 
   // BIST in mid-traffic, then a revoked load and a translated operation

@@ -320,6 +320,18 @@ clock-ends:
 	    RUN_LOG_NAME_STEM=clock_ends_$$corner run || exit 1; \
 	done
 
+# Clock arrivals at the port registers by clock-gate family, one corner per
+# session (scripts/port_clocks.tcl). A database other than the final one is
+# read with the placement estimate, or with DMMU_PARASITICS=global_routing.
+.PHONY: port-clocks
+port-clocks:
+	@mkdir -p $(CHECK_WORK)
+	for corner in $(CLOCK_CORNERS); do \
+	  DMMU_ODB=$(CLOCK_ODB) DMMU_SPEF=$(CLOCK_SPEF) DMMU_REPORT=$(CHECK_WORK)/port_clocks_$$corner.txt \
+	    $(ORFS) WORK_HOME=$(CHECK_WORK) CORNERS=$$corner RUN_SCRIPT=$(abspath scripts/port_clocks.tcl) \
+	    RUN_LOG_NAME_STEM=port_clocks_$$corner run || exit 1; \
+	done
+
 # Worst setup and hold paths in each mode at each corner, one session each.
 # The final database is read with its extracted SPEF.
 PATHS_ODB     ?= $(FLOW_OUT)/6_final.odb

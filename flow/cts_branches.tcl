@@ -39,8 +39,19 @@ set leaf_most_moves    4
 # their far inputs and the latest registers of the block behind them (runs
 # W2 and W5).
 set tap_span_um        100.0
+
+# A branch may not hang on a tap net that already has this many loads. On
+# run S16 the rounds hung 21 clock gates and 9 delay buffers on one tree
+# delay buffer's net (delaynet_0_clk). Its far loads saw 197 ps of routed
+# slew at SS, against 135 ps on the placement estimate that the rounds
+# judge by, and the 119 port registers that lay more than 62.5 ps from the
+# mean all hung behind it (make port-clocks). Ten keeps a tap within the
+# fanout of the tree builder's own branch nets on the paths traced on S16
+# (7 to 11 loads).
+set branch_tap_most_loads 10
 foreach setting {branch_trigger_ps branch_gain_ps branch_reach_um branch_delay_cell
-                 branch_step_ps branch_most_delays branch_load_ps leaf_most_moves tap_span_um} {
+                 branch_step_ps branch_most_delays branch_load_ps leaf_most_moves tap_span_um
+                 branch_tap_most_loads} {
   set ::$setting [set $setting]
 }
 
@@ -329,6 +340,8 @@ proc nearest_tap {branch taps offset target reach step most} {
     if {$pins eq "own"} {
       set first 2
     } elseif {$net eq $own || [nearest_pin_um $pins $point] > $reach || [stretches_tap $net $point]} {
+      continue
+    } elseif {[llength [input_loads $net]] >= $::branch_tap_most_loads} {
       continue
     }
     for {set count [expr {$first - 1}]} {$count <= $most} {incr count} {

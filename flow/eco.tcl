@@ -118,6 +118,54 @@ if {$hold_slack < $hold_margin} {
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 }
 
+# repair_timing -hold can stop short of the margin on a few endpoints
+# (RSZ-0064). On run S16 it left the input path from l2_fill_data[76] to
+# u_l2_port.c_fill_data[76] at -0.1 ps in all three rounds, with 421 ps of
+# setup slack at FF, and sign-off found it 0.16 ps short at FF. Each
+# register data pin still under the margin, with setup slack to spare, gets
+# one hold cell in front of it; the next round adds another if one is not
+# enough.
+set hold_cell          HB1xp67_ASAP7_75t_R
+set hold_cell_setup_ps 100
+
+# Register data pins whose hold slack is under the margin, with their setup
+# slack
+proc short_hold_pins {margin} {
+  set pins [dict create]
+  foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    dict set pins [get_full_name $pin] [get_property $pin slack_max]
+  }
+  return $pins
+}
+
+proc delay_short_hold_pins {margin cell setup_ps} {
+  set master [get_lib_cells $cell]
+  unset_dont_use $master
+  set microns [[flow_block] getDbUnitsPerMicron]
+  set serial 0
+  dict for {name setup} [short_hold_pins $margin] {
+    if {$setup < $setup_ps} {
+      puts "eco: hold pin $name left short, setup slack [format %.1f $setup] ps"
+      continue
+    }
+    set pin [get_pins $name]
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    insert_buffer -buffer_cell $master -load_pins $pin \
+      -location [list [expr {double($x) / $microns}] [expr {double($y) / $microns}]] \
+      -buffer_name eco_hold_$::env(DMMU_ECO_ROUND)_$serial -net_name eco_hold_net_$::env(DMMU_ECO_ROUND)_$serial
+    puts "eco: hold cell $cell before $name"
+    incr serial
+  }
+}
+
+if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
+  delay_short_hold_pins $hold_margin $hold_cell $hold_cell_setup_ps
+}
+
 # ----------------------------------------------------------------------------
 # Legalize only what the repair added or changed
 # ----------------------------------------------------------------------------

@@ -122,11 +122,12 @@ if {$hold_slack < $hold_margin} {
 # (RSZ-0064). On run S16 it left the input path from l2_fill_data[76] to
 # u_l2_port.c_fill_data[76] at -0.1 ps in all three rounds, with 421 ps of
 # setup slack at FF, and sign-off found it 0.16 ps short at FF. Each
-# register data pin still under the margin, with setup slack to spare, gets
-# one hold cell in front of it; the next round adds another if one is not
-# enough.
+# register data pin still under the margin gets one hold cell in front of
+# it, where its setup slack is 200 ps or more: on that endpoint of S16 the
+# cell added 78 ps at FF, and it is slower at SS. The next round adds
+# another if one is not enough.
 set hold_cell          HB1xp67_ASAP7_75t_R
-set hold_cell_setup_ps 100
+set hold_cell_setup_ps 200
 
 # Register data pins whose hold slack is under the margin, with their setup
 # slack
@@ -143,8 +144,9 @@ proc short_hold_pins {margin} {
 }
 
 proc delay_short_hold_pins {margin cell setup_ps} {
-  set master [get_lib_cells $cell]
-  unset_dont_use $master
+  # Each corner's Liberty holds the cell, and insert_buffer takes one of them.
+  unset_dont_use [get_lib_cells $cell]
+  set master [lindex [get_lib_cells $cell] 0]
   set microns [[flow_block] getDbUnitsPerMicron]
   set serial 0
   dict for {name setup} [short_hold_pins $margin] {
@@ -162,8 +164,12 @@ proc delay_short_hold_pins {margin cell setup_ps} {
   }
 }
 
+# A failure of this step is written to the stage's report, and the round
+# goes on with what the repair left.
 if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
-  delay_short_hold_pins $hold_margin $hold_cell $hold_cell_setup_ps
+  if {[catch {delay_short_hold_pins $hold_margin $hold_cell $hold_cell_setup_ps} message]} {
+    puts $eco_report "hold cells for the endpoints left short: failed: $message"
+  }
 }
 
 # ----------------------------------------------------------------------------

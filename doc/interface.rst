@@ -704,7 +704,8 @@ The next table gives each interface's place on the edges, as placed in run
 F1. Run S15, the placement of the present RTL, kept every pin on the
 edge and the layer of S14. It moved 1,940 of the 3,091 pins by at most
 1.66 um along the edge, and 830 pins changed places with neighbours up to
-five places away. doc/pin_order.csv is the table of S15.
+five places away. doc/pin_order.csv is the table of S15. Runs S16 and S17
+placed every pin as S15 did (``make handoff`` compares the table).
 Ranges are the pin centres along the edge (y on the west edge, x on the
 north and south edges). The pitch is the mean spacing of the interface's
 pins on one layer, with the smallest spacing in parentheses. West rows run

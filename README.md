@@ -12,73 +12,72 @@ four tags with each line fill. A sweep engine clears revoked tags. The L2's
 macro has a BIST collar, and the flops are scanned. The block is flat in ASAP7
 at 800 MHz.
 
-![Routed layout, run S15](runs/layout_s15.png)
+![Routed layout, run S17](runs/layout_s17.png)
 
-The picture shows the GDS of run S15, M4 to M7 only: M4 blue, M5 red, M6
+The picture shows the GDS of run S17, M4 to M7 only: M4 blue, M5 red, M6
 green, M7 orange. The fill bus runs north-south through the corridor at 58%
 of the width.
 
-The RTL was frozen at commit 287a40a for run S15, which took it from a
-clean clone through the flow, the sign-off command and the project's
-checks (runs/runs.rst). The design is not signed off. The sign-off command gave SIGNOFF OPEN: 26
-checks pass, and routing and drc are open under signoff/pending on the
-corner spacing of the ECO's routes (397 markers in the routing check, 101
-M2.S.6 and 110 M3.S.6 in the sampled DRC windows). Setup and hold are met
-in every mode and corner, and LVS, IR drop, power, equivalence, rtl,
-gate-level simulation, coverage and mutants pass. Of the project's checks
-only the clock check misses, on the register skew (77.4 ps at SS, 76.9 ps
-at FF, against 60 ps) and on three DTLB macros' clock windows at FF, also
-in signoff/pending. Each open item has missed three or more changes made
-at its traced cause, apart from the macro windows at FF, whose cause was
-not traced. The Status section lists them.
+The RTL was frozen at commit 287a40a. Run S17 took it through the flow of
+commit 8a90870, the sign-off command and the project's checks
+(runs/runs.rst). The design is not signed off. The sign-off command gave
+SIGNOFF OPEN: 26 checks pass, and routing and drc are open under
+signoff/pending on the corner spacing of the ECO's routes (223 markers in
+the routing check, 32 M2.S.6 and 54 M3.S.6 in the sampled DRC windows). Setup and hold are met in every mode and corner, every register
+on a port path lies within 38.1 ps of the mean clock arrival, and LVS,
+IR drop, power, equivalence, rtl, gate-level simulation, coverage and
+mutants pass. Of the project's checks only the clock check misses, on the
+register skew at SS (72.2 ps against 60 ps; 51.6 ps at FF), which stands in
+signoff/pending. Each open item has missed three or more changes made at
+its traced cause. The Status section lists them.
 
 ## Targets and results
 
 The table gives each target of the requirements with the figure measured
-and the run that produced it (runs/runs.rst). S15 is the flow of commit
-8bfc1f5 on the RTL of 287a40a, with the sign-off command and the project's
-checks run on its final database with the bench of commit 20fcbbb
-(runs/s15_signoff.txt, runs/s15_figures.txt, runs/signoff.csv). Rows that
-name another run give a figure that S15 did not measure again: P9 is a
-placement run, BF2 the bench with a stuck bit in each macro, T9 the bench
-and mutant proofs of the present RTL, D1 the diagnosis of the corner
-spacing, and P29 the CI run of the present commit's parent.
+and the run that produced it (runs/runs.rst). S17 is the flow of commit
+8a90870 on the RTL of 287a40a, with the sign-off command and the project's
+checks run on its final database with the bench of commit 41bfa3f
+(runs/s17_signoff.txt, runs/s17_figures.txt, runs/signoff.csv). Rows that
+name another run give a figure that S17 did not measure again: P9 is a
+placement run, BF2 the bench with a stuck bit in each macro, T9 and T10
+the bench and mutant proofs of the present RTL, D1 the diagnosis of the
+corner spacing, and P30 the CI run of an earlier commit of this series.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, setup at SS with OCV | 1.25 ns | met: +15.7 ps (func and bist); shift met | S15 |
-| Hold, 10 ps uncertainty | met at every corner | met: +5.8 ps SS, +8.9 ps TT, +5.1 ps FF | S15 |
-| Registers at ports near the mean clock | 62.5 ps | 49.7 ps at worst | S15 |
-| Register clock skew (project check) | 60 ps | 77.4 ps SS, 76.9 ps FF, pending | S15, `make clock-check` |
-| Macro clock windows (DR-12, project check) | early macros 10 to 80 ps before the mean, bitmaps within 40 ps | met at SS; at FF three DTLB macros miss (-8.0, -5.3 and +0.1 ps), pending | S15, `make clock-check` |
-| Clock-pin slew | 60 ps | 30.7 ps at worst (clocks passes) | S15 |
-| Data slew | 0.32 ns | met at SS, TT and FF (electrical passes) | S15 |
-| Operations on TLB hits | 2 per cycle | 2.000 | S15, bench `test=workload` |
-| Operation to address and fault | at most 5 cycles | 4 | S15 |
-| Capability-load data to result | at most 5 cycles | 4 | S15 |
-| BIST, start to done | at most 50,000 cycles | 7,557 | S15, bench `test=bist_reg` |
-| BIST reaches every macro | 14 macros (TC_WAYS 2) | a stuck bit in each macro sets only its fail bit (BF2); both starts pass on the final netlist of S15 (7,469 cycles), and a planted fault sets only its bit | BF2, S15 |
-| Starting utilization | 53% | 52.1% at the start of placement by the floorplan check (passes); 53.5% with buffers out, as the plan counts (P9) | S15, P9 |
-| Outline | 3:2, east-west | core 273.40 x 181.98 um (1.502:1), die 277.46 x 186.30 um (51,691 um2, goal at most 52,200) | S15 |
-| Scan | at most 16 chains of 800 flops | 16 chains, longest 682; all 16 flush through S15's netlist | S15, `make scan-flush-final` |
-| Cells | about 50,000 | 73,426 in the final database | S15 |
-| SLVT share | at most 35% of cells | 7.9% | S15, `make vt-mix` |
-| Hold cells | counted | 2,808 after the tree and 3,526 after global route | S15 |
-| Signal layers | M1 to M7 | M1 to M7; M8 and M9 carry only power | S15 |
-| Static IR drop | 2% per rail | 1.52% at worst | S15 |
-| Power, workload at TT | none | 73.2 mW, 59.1 mW of it the macros' assumed power | S15 |
-| Coverage | 90% of lines and branches | 99.10% of lines and 98.24% of branches | S15 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; survivors 17 and 100 proved equivalent to the RTL by `make mutant-proofs` | S15, T9 |
-| Netlist against RTL and synthesis | proved equal | equiv and rtl pass on the final netlist | S15 |
-| Gate-level simulation | every run, random and all-ones starts | 24 of 24 pass | S15 |
-| Structure and crossings | clean | pass | S15 |
-| Routing | clean | 397 corner-spacing markers (174 M2, 222 M3, 1 M4) between ECO-routed and held wires, pending; R8 without the ECO passes | S15, D1 |
-| DRC, LVS | clean | LVS passes; DRC: 101 M2.S.6 and 110 M3.S.6 in the sampled windows, pending | S15 |
-| Antennas | clean | the kit has no antenna rules | S15 |
-| Detailed route, time and memory | within one session | 2 h 19 min 28 s, 34.8 GB on 11 threads, no marker left (R14) | S15 |
-| ECO route of the touched nets | within one session | three rounds in 2 h 4 min, no router marker left after the last attempt of each round (E26) | S15 |
-| Whole run from a clean checkout | outside CI | 5 h 40 min to the final database, then 47 min for the sign-off command and the project's checks side by side | S15 |
-| CI | about 20 minutes | 31 min 6 s on four cores beside a detailed route (P29, commit 20fcbbb); 12 min 5 s alone on an earlier commit (P20) | P29, P20 |
+| Clock, setup at SS with OCV | 1.25 ns | met: +19.3 ps (func and bist); shift met | S17 |
+| Hold, 10 ps uncertainty | met at every corner | met: +5.7 ps SS, +6.5 ps TT, +5.0 ps FF | S17 |
+| Registers at ports near the mean clock | 62.5 ps | 38.1 ps at worst, at SS (31.9 ps TT, 29.8 ps FF; clocks passes); S16, before the tap limit K11: 85.3 ps at SS by `make port-clocks` | S17, S16 |
+| Register clock skew (project check) | 60 ps | 72.2 ps SS, pending; 51.6 ps FF | S17, `make clock-check` |
+| Macro clock windows (DR-12, project check) | early macros 10 to 80 ps before the mean, bitmaps within 40 ps | met at SS and FF | S17, `make clock-check` |
+| Clock-pin slew | 60 ps | 28.4 ps at worst (clocks passes) | S17 |
+| Data slew | 0.32 ns | met at SS, TT and FF (electrical passes) | S17 |
+| Operations on TLB hits | 2 per cycle | 2.000 | S17, bench `test=workload` |
+| Operation to address and fault | at most 5 cycles | 4 | S17 |
+| Capability-load data to result | at most 5 cycles | 4 | S17 |
+| BIST, start to done | at most 50,000 cycles | 7,557 | S17, bench `test=bist_reg` |
+| BIST reaches every macro | 14 macros (TC_WAYS 2) | a stuck bit in each macro sets only its fail bit (BF2); both starts pass on the final netlist of S17 (7,469 cycles), and a planted fault sets only its bit | BF2, S17 |
+| Starting utilization | 53% | 52.1% at the start of placement by the floorplan check (passes); 53.5% with buffers out, as the plan counts (P9) | S17, P9 |
+| Outline | 3:2, east-west | core 273.40 x 181.98 um (1.502:1), die 277.46 x 186.30 um (51,691 um2, goal at most 52,200) | S17 |
+| Scan | at most 16 chains of 800 flops | 16 chains, longest 682; all 16 flush through S17's netlist | S17, `make scan-flush-final` |
+| Cells | about 50,000 | 73,127 in the final database | S17 |
+| SLVT share | at most 35% of cells | 7.8% | S17, `make vt-mix` |
+| Hold cells | counted | 2,812 after the tree and 3,242 after global route | S17 (K11) |
+| Signal layers | M1 to M7 | M1 to M7; M8 and M9 carry only power | S17 |
+| Static IR drop | 2% per rail | 1.52% at worst | S17 |
+| Power, workload at TT | none | 73.2 mW, 59.1 mW of it the macros' assumed power | S17 |
+| Coverage | 90% of lines and branches | 99.10% of lines and 98.24% of branches | S17 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; survivors 17 and 100 proved equivalent to the RTL by `make mutant-proofs` | S17, T9 |
+| Netlist against RTL and synthesis | proved equal | equiv and rtl pass on the final netlist | S17 |
+| Gate-level simulation | every run, random and all-ones starts | 24 of 24 pass | S17 |
+| Structure and crossings | clean | pass | S17 |
+| Routing | clean | 223 corner-spacing markers (74 M2, 147 M3, 2 M4) after the ECO, pending; R8 without the ECO passes | S17, D1 |
+| DRC, LVS | clean | LVS passes; DRC: 32 M2.S.6 and 54 M3.S.6 in the sampled windows, pending | S17 |
+| Antennas | clean | the kit has no antenna rules | S17 |
+| Detailed route, time and memory | within one session | 1 h 4 min 56 s, 35.7 GB on 11 threads, no marker left (R16) | S17 |
+| ECO route of the touched nets | within one session | three rounds in 41 min, no router marker left after the last attempt of each round (E28) | S17 |
+| Whole run from an empty build folder | outside CI | 2 h 20 min to the final database on S16, with nothing else heavy beside it; then 25 min for the sign-off command at `-j 13`, the hand-off views and the project's checks side by side for the sign-off command and the project's checks side by side on S17 | S16, S17 |
+| CI | about 20 minutes | 16 min 43 s on four cores beside a detailed route (P30, commit c7d37d2); 12 min 5 s alone on an earlier commit (P20) | P30, P20 |
 
 ## Release 1.0
 
@@ -114,7 +113,7 @@ specification and doc/pin_order.csv the pin order.
 
 - The corner spacing of the ECO's routes, the register skew at SS and
   the clock windows of two L2 TLB macros miss on S12. The Status section
-  gives the later run S15.
+  gives the later run S17.
 - The SRAM macros have a typical-only timing view, which serves every
   corner, so every slack of a path through a macro, the timing models'
   clock arrivals at the macros, the power and the IR drop are estimates.
@@ -161,6 +160,7 @@ OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout and Python 3.
 | `make mutant-proofs` | Unbounded equivalence proofs of the surviving mutants against the RTL, each with a control mutant that must fail. |
 | `make bist-faults`, `bist-gate` | BIST with a stuck bit planted in each macro in turn, and BIST from both starts on the final netlist. |
 | `make clock-ends` | The registers at both ends of the clock arrivals at SS and FF, with their clock paths. |
+| `make port-clocks` | The port registers' clock arrivals against the mean at SS and FF, by clock-gate family: a report for tracing the port skew that sign-off's clocks check judges. |
 | `make timing-paths`, `make macro-inputs`, `make picture` | Worst setup and hold paths of each mode at each corner; clock offset, setup and hold slack and hold cells at each SRAM's inputs at SS and FF; a picture of the routed GDS. |
 | `make check-faults` | Each project check on a doctored database, which it must fail. |
 | `make eco-faults` | The ECO merge on small cases of ASAP7 cells (tests/cases/eco): it must take the routed nets' wires, patches and generated vias, keep a held net's wire, and stop on a missing or unrouted net; the ECO's corner check must take two M3 corners 14 nm apart when one net is routed. |
@@ -185,25 +185,30 @@ the targets that it does not measure.
 
 ## Status
 
-Closed: full-size RTL of every unit, frozen at commit 287a40a for the
-layout of S15; the twelve-run bench with the reference model's vectors and
-the directed cases of T8 and T9; coverage and mutants in CI; two Murphi
-models; constraints for the func, bist and shift modes; the flow from a
-clean checkout to a fully routed database with no router marker (R8 to
-R14) and its GDS; the ECO stage that repairs setup, hold and slew on the
-extracted route in three rounds; the whole sign-off run in every mode at
-SS, TT and FF with setup and hold met (S8, S11 to S15); LVS clean; IR
-drop, power, equivalence, gate-level simulation and crossings pass; the
-project's checks of utilization, floorplan, Vt mix, scan chains, scan
-flush and reset, each seen to fail on a doctored input; BIST with a stuck
-bit in each of the 14 macros (BF2) and from both starts on the final
-netlist; the hand-off views and their checks; CI with the test and the
-flow side by side (P20, P29).
+Closed: full-size RTL of every unit, frozen at commit 287a40a; the
+twelve-run bench with the reference model's vectors and the directed cases
+of T8, T9 and T10; coverage and mutants in CI; two Murphi models;
+constraints for the func, bist and shift modes; the flow from an empty
+build folder to a fully routed database with no router marker (R8 to R16)
+and its GDS; the ECO stage that repairs setup, hold and slew on the
+extracted route in three rounds, with a hold cell for each endpoint that
+the hold repair leaves short (E28); the whole sign-off run in every mode at
+SS, TT and FF with setup and hold met (S8, S11 to S15, S17); the port
+registers within sign-off's 62.5 ps of the mean clock arrival, with the
+branch step's tap load limit (K11, S17); LVS clean; IR drop, power,
+equivalence, gate-level simulation and crossings pass; the project's
+checks of utilization, floorplan, Vt mix, scan chains, scan flush and
+reset, each seen to fail on a doctored input; BIST with a stuck bit in each
+of the 14 macros (BF2) and from both starts on the final netlist; the
+hand-off views and their checks; CI with the test and the flow side by side
+(P20, P29, P30).
 
 Open, each with its figure and its cause in runs/runs.rst. signoff/pending
-lists the first three.
+lists the first two.
 
-- Corner spacing on the ECO's routes: 397 markers in sign-off's routing check and 211 in its sampled DRC windows on S15 (the fewest, 145 and 47, on S12; S14: 223 and 83). Each lies between a wire
+- Corner spacing on the ECO's routes: 223 markers in sign-off's routing check and 86 in its
+  sampled DRC windows on S17 (S15: 397 and 211; the fewest, 145 and 47, on
+  S12). Each lies between a wire
   that the ECO routed and a wire that its scratch route held as special
   wiring, where the detailed router does not judge the rule (D1). R8
   without the ECO passes the routing check. Three ways missed: the scratch
@@ -212,36 +217,32 @@ lists the first three.
   merged design (E15, 203 to 233 markers an attempt). A route of the
   touched nets among routed neighbours, which the router judges, ran at a
   third of a full route's pace in E1 and was not tried again.
-- Register clock skew is 77.4 ps at SS and 76.9 ps at FF on S15 against
-  the project's 60 ps. Earlier routed misses at SS are F1 101.5 ps, F2
+- Register clock skew is 72.2 ps at SS on S17 against the project's 60 ps,
+  and 51.6 ps at FF. Earlier routed misses at SS are F1 101.5 ps, F2
   98.3 ps, F3 78.4 ps, R6 82.8 ps, S8 64.0 ps, R9 84.9 ps, S10 60.8 ps,
-  S12 62.0 ps and S13 60.6 ps. The late ends sit behind tree nets whose far
-  loads see 120 to 150 ps of routed slew (W6, W8, S13), which the
-  placement estimate that the clock-tree step balances against shows only
-  in part. Changes made at the causes traced: the branch step (K1), the
-  span limit on the register tree's taps (K5, 84.9 to 60.8 ps), and three
-  forms of a split of slow tree nets (K7 to K9, judged at global route:
-  worse at SS or FF or both). The tree builder's buffer distance of 50 um
-  (K10) gave 56.9 ps at SS and 63.4 ps at FF on its extracted route. Each
-  of K8 to K10 gains at one corner and loses at the other, since the tree
-  is balanced at SS alone; balancing against both corners was not tried.
-  Why S15's tree ends 17 ps wider than S13's was not traced. Sign-off's
-  own clock checks pass.
-- At FF three DTLB macros sit outside their early clock window on S15
-  (-8.0, -5.3 and +0.1 ps from the mean against -80 to -10 ps), while every
-  macro is in its window at SS. Two of them hang on the delay net that the
-  SRAM clock delay of commit 610e0c0 (K6) inserted to reach their target
-  at SS, the first routed run in which it acted. The delay is set at SS
-  alone. The cause was not traced further.
+  S12 62.0 ps, S13 60.6 ps and S15 77.4 ps. The late ends sit behind tree
+  nets whose far loads see more routed slew than the placement estimate
+  that the clock-tree step balances against (W6, W8, S13, S16). Changes
+  made at the causes traced: the branch step (K1), the span limit on the
+  register tree's taps (K5, 84.9 to 60.8 ps), three forms of a split of
+  slow tree nets (K7 to K9, judged at global route: worse at SS or FF or
+  both), the tree builder's buffer distance (K10: 56.9 ps at SS and 63.4
+  ps at FF on its extracted route), and the tap load limit (K11: 58.6 ps at
+  SS and 47.0 ps at FF at global route, 68.7 and 48.8 ps on the extracted
+  route R16, 72.2 and 51.6 ps on S17's final database). The tree is
+  balanced at SS alone; balancing against both corners was not tried.
+  Sign-off's own clock checks pass.
 - The flow does not repeat exactly. Synthesis writes the assignment buffers
   of the span decoders in an order that changes from run to run, with the
-  same cells and connections (W4), so each new RTL gives a new placement
-  and route.
-- The ECO session loses the wires of a few untouched nets in a round (two
-  nets in round 1 of S15), which are routed again with the touched nets.
-  Which repair step marks them changed was not traced (W3). The ECO stage
-  took 2 h 4 min on S15 (S13: 45 min), and its first round needed four
-  route attempts; why it slowed was not traced.
+  same cells and connections (W4), so each rebuild gives a new placement
+  and route. The figures of a rebuild differ from the recorded run's: S16,
+  a rebuild of S15's inputs, put port registers 85.3 ps from the mean at
+  SS where S15 had 49.7 ps, and left one hold endpoint 0.163 ps short at
+  FF. The sign-off command judges one build, so a rebuild can fail items
+  that the recorded run passed.
+- The ECO session loses the wires of a few untouched nets in a round (one
+  net in round 1 of S17), which are routed again with the touched nets.
+  Which repair step marks them changed was not traced (W3).
 - Mutants 17 and 100 survive in sign-off's mutants check, which does not
   read proofs. `make mutant-proofs` proves both equivalent to the RTL,
   the proof of 17 under the pipe's asserted rule that a DTLB flush comes
@@ -251,6 +252,9 @@ lists the first three.
   run started through BIST_CTRL, during the walk after a power-on reset, or
   in the first 4 and last 20 cycles of the walk after a run. Cases B and C
   rest on a probe-free BIST run.
+- The reset case with loads at full rate (T10) resets the block alone, for
+  5 and 15 cycles, with untagged loads only; a power-on reset or a load
+  that waits for a bitmap line at the reset is not in it.
 - The bench's L1 model does not judge updates that leave during a power-on
   reset, and the probe cases of ``bist_reg`` and ``bist_pin`` rest on a
   probe-free BIST run repeating exactly, which the bench checks (T6).

@@ -20,11 +20,15 @@ of the width.
 
 The RTL was frozen at commit 287a40a. Run S17 took it through the flow of
 commit 8a90870, the sign-off command and the project's checks
-(runs/runs.rst). The design is not signed off. The sign-off command gave
-SIGNOFF OPEN: 26 checks pass, and routing and drc are open under
-signoff/pending on the corner spacing of the ECO's routes (223 markers in
-the routing check, 32 M2.S.6 and 54 M3.S.6 in the sampled DRC windows). Setup and hold are met in every mode and corner, every register
-on a port path lies within 38.1 ps of the mean clock arrival, and LVS,
+(runs/runs.rst). Its placement is that of run S16, which rebuilt the same
+RTL from an empty build folder, and its clock tree and global route are
+those of trial K11, made with the committed change on four threads. The
+design is not signed off. The sign-off command gave SIGNOFF OPEN: 26
+checks pass, and routing and drc are open under signoff/pending on the
+corner spacing of the ECO's routes (223 markers in the routing check, 32
+M2.S.6 and 54 M3.S.6 in the sampled DRC windows). Setup and hold are met
+in every mode and corner, every register on a port path lies within 38.1
+ps of the mean clock arrival, and LVS,
 IR drop, power, equivalence, rtl, gate-level simulation, coverage and
 mutants pass. Of the project's checks only the clock check misses, on the
 register skew at SS (72.2 ps against 60 ps; 51.6 ps at FF), which stands in
@@ -206,11 +210,12 @@ hand-off views and their checks; CI with the test and the flow side by side
 Open, each with its figure and its cause in runs/runs.rst. signoff/pending
 lists the first two.
 
-- Corner spacing on the ECO's routes: 223 markers in sign-off's routing check and 86 in its
-  sampled DRC windows on S17 (S15: 397 and 211; the fewest, 145 and 47, on
-  S12). Each lies between a wire
-  that the ECO routed and a wire that its scratch route held as special
-  wiring, where the detailed router does not judge the rule (D1). R8
+- Corner spacing on the ECO's routes: 223 markers in sign-off's routing
+  check and 86 in its sampled DRC windows on S17 (S15: 397 and 211; the
+  fewest, 145 and 47, on S12). On S7 each lay between a wire that the ECO
+  routed and a wire that its scratch route held as special wiring, where
+  the detailed router does not judge the rule (D1); S17's markers were not
+  traced one by one. R8
   without the ECO passes the routing check. Three ways missed: the scratch
   route itself (E13, E16), freeing the held nets around the markers (E14,
   stopped at a full route's pace) and routing the named nets again on the

@@ -45,7 +45,8 @@ checks run on its final database with the bench of commit 41bfa3f
 name another run give a figure that S17 did not measure again: P9 is a
 placement run, BF2 the bench with a stuck bit in each macro, T9 and T10
 the bench and mutant proofs of the present RTL, D1 the diagnosis of the
-corner spacing, and P30 the CI run of an earlier commit of this series.
+corner spacing, and P30 and P31 the CI runs of earlier commits of this
+series.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -81,7 +82,7 @@ corner spacing, and P30 the CI run of an earlier commit of this series.
 | Detailed route, time and memory | within one session | 1 h 4 min 56 s, 35.7 GB on 11 threads, no marker left (R16) | S17 |
 | ECO route of the touched nets | within one session | three rounds in 41 min, no router marker left after the last attempt of each round (E28) | S17 |
 | Whole run from an empty build folder | outside CI | 2 h 20 min to the final database on S16, with nothing else heavy beside it; then 25 min for the sign-off command at `-j 13`, the hand-off views and the project's checks side by side for the sign-off command and the project's checks side by side on S17 | S16, S17 |
-| CI | about 20 minutes | 16 min 43 s on four cores beside a detailed route (P30, commit c7d37d2); 12 min 5 s alone on an earlier commit (P20) | P30, P20 |
+| CI | about 20 minutes | 12 min 35 s alone on 15 cores (P31, commit dc11332); 16 min 43 s on four cores beside a detailed route (P30, commit c7d37d2) | P31, P30 |
 
 ## Release 1.0
 
@@ -205,7 +206,7 @@ checks of utilization, floorplan, Vt mix, scan chains, scan flush and
 reset, each seen to fail on a doctored input; BIST with a stuck bit in each
 of the 14 macros (BF2) and from both starts on the final netlist; the
 hand-off views and their checks; CI with the test and the flow side by side
-(P20, P29, P30).
+(P20, P29, P30, P31).
 
 Open, each with its figure and its cause in runs/runs.rst. signoff/pending
 lists the first two.
